@@ -1,0 +1,21 @@
+// Behavioural model of the kit's integrated clock gate, for simulation outside sign-off
+
+module ICGx2_ASAP7_75t_L (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latched;
+
+  // Latch the enable while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
