@@ -173,6 +173,8 @@ Malformed sequences are handled as follows, and none of them stalls the port.
      - The pending first word is discarded and the new one is kept
    * - Configuration packet between the two words of a block
      - Applied to later blocks only; the pending block keeps the configuration of its first word
+   * - Reserved word between the two words of a block
+     - Discarded; the pending first word is kept
    * - Legal first word, then second word, for an illegal shape (a size code of 3, or 8x8)
      - Both words are discarded. No samples are taken for it and no record is sent.
 

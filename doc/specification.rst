@@ -69,6 +69,8 @@ A subblock has a top part when it lies in the block's top row of subblocks and `
 
 Every pass is a walk. The first round evaluates the center and its four cross neighbors. After each round the cheapest neighbor is found, with ties taken in the order left (-1, 0), right (+1, 0), up (0, -1), down (0, +1), and the center moves to it only when its cost is strictly lower than the center's. A walk ends when the center does not move. When a move is the pass's ``cap``-th, one more round evaluates the new center's missing neighbors and the walk then ends without another comparison. With a cap of 0 the walk evaluates the first round and never moves. Every other round evaluates the neighbors of the new center that have no cost yet, which are three in a straight walk. A pass at its cap evaluates at most ``5 + 3 * cap`` candidates: 17 in pass 1 and 11 in passes 2 and 3.
 
+The cheapest neighbor is taken over all four neighbors of the center that have a cost, including one evaluated in an earlier round. Costs belong to one walk: pass 2 evaluates its start again, and the L0 and L1 walks of pass 3 share nothing.
+
 In pass 3 the L0 and L1 walks run side by side in the same rounds, each with its own center, costs and cap. A round is held while either walk continues; a walk that has ended evaluates nothing.
 
 Error-surface fit
