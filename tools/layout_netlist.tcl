@@ -1,5 +1,5 @@
 # Layout netlist
 
-read_db $::env(LAYOUT_DB)
-write_verilog $::env(LAYOUT_NETLIST)
-puts "layout netlist: wrote $::env(LAYOUT_NETLIST)"
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
+puts "layout netlist: wrote $::env(NETLIST_OUT)"

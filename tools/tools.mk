@@ -17,7 +17,7 @@ RUN_LAYOUT_STAGE = sh -c '$(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(TH
   || { tail -n 40 "$$1"; echo "layout stage $$0 failed, log in $$1"; exit 1; }'
 
 # Netlist of a layout database: $(WRITE_LAYOUT_NETLIST) DATABASE NETLIST LOG
-WRITE_LAYOUT_NETLIST = sh -c 'LAYOUT_DB="$$0" LAYOUT_NETLIST="$$1" $(LAYOUT_TOOL) -exit -no_splash -no_init \
+WRITE_LAYOUT_NETLIST = sh -c 'NETLIST_DB="$$0" NETLIST_OUT="$$1" $(LAYOUT_TOOL) -exit -no_splash -no_init \
   -threads $(THREAD_COUNT) tools/layout_netlist.tcl > "$$2" 2>&1 || { tail -n 20 "$$2"; exit 1; }'
 
 # Simulation: four-state runs and Verilator builds
