@@ -24,7 +24,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload +case=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=shapes +case=shapes",
+      "+test=config +case=config",
+      "+test=clip +case=clip",
+      "+test=review +case=review",
+      "+test=avail +case=avail",
+      "+test=malformed +case=malformed",
+      "+test=random +case=random",
+      "+test=stalls +case=random +seed=3",
+      "+test=reset",
+      "+test=late_neighbors +case=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dmvr_model.py",
