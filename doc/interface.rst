@@ -295,6 +295,6 @@ Reset
 
 ``rst_n`` resets the whole unit, which has one clock domain. It is sampled on the rising edge. From the cycle after the first edge at which ``rst_n`` is low, ``cmd_ready``, ``ref_ready``, ``nbr_ready`` and ``mv_valid`` are low. The unit discards every accepted command, configuration, sample and record that has not been transferred at ``mv_data``, and the configuration returns to its reset values.
 
-After ``rst_n`` is sampled high again, the reset takes two more cycles to leave the unit. The ready outputs rise in the third cycle after the first edge at which ``rst_n`` is sampled high, and a transfer in that first cycle is taken.
+After ``rst_n`` is sampled high again, the reset takes two more cycles to leave the unit. ``cmd_ready`` rises in the third cycle after the first edge at which ``rst_n`` is sampled high, and a transfer in that first cycle is taken. ``ref_ready`` and ``nbr_ready`` can rise in the same cycle at the earliest, and only once a block that takes beats on that port has been accepted.
 
 The upstream block must be reset with the unit, or must act as if it were: it withdraws every pending beat, drops the rest of every block it has commanded, and starts again with a first command word. A second word sent first after reset is discarded, as above.
