@@ -22,6 +22,7 @@ module dmvr_cost
   localparam int HALF = COLUMNS / 2;
   localparam int MEAN_BITS = 11;
   localparam int ABS_BITS = SAMPLE_BITS + 1;
+  localparam int DIFFERENCE_BITS = SAMPLE_BITS + 1;
   localparam int SUM_BITS = 20;
   localparam int PARTIAL_BITS = ABS_BITS + 3;
   localparam int GROUP_BITS = SAMPLE_BITS + 4;
@@ -40,6 +41,7 @@ module dmvr_cost
 
   // Row operation down the stages
   row_op_t op_d_q;
+  row_op_t op_m_q;
   row_op_t op_t1_q;
   row_op_t op_t2_q;
   row_op_t op_c_q;
@@ -63,7 +65,7 @@ module dmvr_cost
   logic [ROW_SUM_BITS-1:0]          template_row_sum_q;
   sum_t                             segment_q [2][5];
   sum_t                             template_sum_q;
-  logic signed [SUM_BITS+1:0]       difference_q [2][5];
+  logic signed [SUM_BITS+1:0]       mean_difference_q [2][5];
 
   logic                             cost_valid_q;
   logic [COST_BITS-1:0]             cost0_q;
@@ -78,33 +80,41 @@ module dmvr_cost
     return mask;
   endfunction
 
-  // Select the means of the row's candidates
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      logic [2:0] direction;
-      logic       slot;
-      direction = h == 0 ? op_s.direction0 : op_s.direction1;
-      slot = op_s.template_mode && h == 1;
-      if (op_s.mean && !op_s.sum && direction <= DIRECTION_DOWN) begin
-        lane_mean_q[h] <= mean_q[slot][op_s.part][direction];
-      end else begin
-        lane_mean_q[h] <= '0;
-      end
-    end
-  end
-
   // Carry the row operation along
   always_ff @(posedge clk) begin
     if (reset) begin
       op_d_q <= '0;
+      op_m_q <= '0;
       op_t1_q <= '0;
       op_t2_q <= '0;
       op_c_q <= '0;
     end else begin
       op_d_q <= op_s;
-      op_t1_q <= op_d_q;
+      op_m_q <= op_d_q;
+      op_t1_q <= op_m_q;
       op_t2_q <= op_t1_q;
       op_c_q <= op_t2_q;
+    end
+  end
+
+  // Select the means of the row's candidates
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0] direction;
+      logic       slot;
+      direction = h == 0 ? op_d_q.direction0 : op_d_q.direction1;
+      slot = op_d_q.template_mode && h == 1;
+      if (!op_d_q.mean || op_d_q.sum) begin
+        lane_mean_q[h] <= '0;
+      end else begin
+        case (direction)
+          DIRECTION_LEFT: lane_mean_q[h] <= mean_q[slot][op_d_q.part][1];
+          DIRECTION_RIGHT: lane_mean_q[h] <= mean_q[slot][op_d_q.part][2];
+          DIRECTION_UP: lane_mean_q[h] <= mean_q[slot][op_d_q.part][3];
+          DIRECTION_DOWN: lane_mean_q[h] <= mean_q[slot][op_d_q.part][4];
+          default: lane_mean_q[h] <= mean_q[slot][op_d_q.part][0];
+        endcase
+      end
     end
   end
 
@@ -112,6 +122,7 @@ module dmvr_cost
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign half_enable[h] = reset
                          || (op_d_q.valid && !op_d_q.sum && op_d_q.half_active[h])
+                         || (op_m_q.valid && !op_m_q.sum && op_m_q.half_active[h])
                          || (op_t1_q.valid && !op_t1_q.sum && op_t1_q.half_active[h]);
 
     dmvr_clock_gate u_gate (
@@ -121,18 +132,18 @@ module dmvr_cost
       .gated_clk   (half_clk[h])
     );
 
-    logic [HALF-1:0][ABS_BITS-1:0] absolute_q;
-    logic [1:0][PARTIAL_BITS-1:0]  partial_q;
+    logic [HALF-1:0][DIFFERENCE_BITS-1:0] difference_q;
+    logic [HALF-1:0]                      lane_used_q;
+    logic [HALF-1:0][ABS_BITS-1:0]        absolute_q;
+    logic [1:0][PARTIAL_BITS-1:0]         partial_q;
 
-    // Take the difference, remove the mean and fold to the absolute value
+    // Take the lane differences; a lane past the row's width gives zero
     always_ff @(posedge half_clk[h]) begin
       logic [HALF-1:0] mask;
       mask = lane_mask(op_d_q.width);
       for (int j = 0; j < HALF; j++) begin
         logic [SAMPLE_BITS-1:0] first;
         logic [SAMPLE_BITS-1:0] second;
-        logic signed [ABS_BITS+1:0] positive;
-        logic signed [ABS_BITS+1:0] negative;
         if (op_d_q.template_mode) begin
           first = template_lanes[j];
           second = h == 0 ? lanes0[j] : lanes1[HALF_LANES_OFFSET + j];
@@ -140,9 +151,19 @@ module dmvr_cost
           first = h == 0 ? lanes0[j] : lanes0[HALF_LANES_OFFSET + j];
           second = h == 0 ? lanes1[j] : lanes1[HALF_LANES_OFFSET + j];
         end
-        positive = $signed({3'b000, first}) - $signed({3'b000, second}) - (ABS_BITS + 2)'(lane_mean_q[h]);
-        negative = $signed({3'b000, second}) - $signed({3'b000, first}) + (ABS_BITS + 2)'(lane_mean_q[h]);
-        if (!mask[j]) begin
+        difference_q[j] <= {1'b0, first} - {1'b0, second};
+        lane_used_q[j] <= mask[j];
+      end
+    end
+
+    // Remove the mean and fold to the absolute value
+    always_ff @(posedge half_clk[h]) begin
+      for (int j = 0; j < HALF; j++) begin
+        logic signed [ABS_BITS+1:0] positive;
+        logic signed [ABS_BITS+1:0] negative;
+        positive = (ABS_BITS + 2)'($signed(difference_q[j])) - (ABS_BITS + 2)'(lane_mean_q[h]);
+        negative = (ABS_BITS + 2)'(lane_mean_q[h]) - (ABS_BITS + 2)'($signed(difference_q[j]));
+        if (!lane_used_q[j]) begin
           absolute_q[j] <= '0;
         end else if (positive[ABS_BITS+1]) begin
           absolute_q[j] <= negative[ABS_BITS-1:0];
@@ -276,40 +297,40 @@ module dmvr_cost
   // Accumulate the segment sums over the row ranges of the five candidates:
   // one row up, the center row at offsets -1, 0 and +1, and one row down
   always_ff @(posedge clk) begin
-    if (op_t2_q.valid && op_t2_q.sum) begin
+    if (op_t1_q.valid && op_t1_q.sum) begin
       for (int r = 0; r < 2; r++) begin
         logic [4:0] take;
         sum_t       value [5];
-        take = {op_t2_q.late, {3{op_t2_q.middle}}, op_t2_q.early};
+        take = {op_t1_q.late, {3{op_t1_q.middle}}, op_t1_q.early};
         value[0] = SUM_BITS'(row_sum_q[r][1]);
         value[1] = SUM_BITS'(row_sum_q[r][0]);
         value[2] = SUM_BITS'(row_sum_q[r][1]);
         value[3] = SUM_BITS'(row_sum_q[r][2]);
         value[4] = SUM_BITS'(row_sum_q[r][1]);
         for (int k = 0; k < 5; k++) begin
-          segment_q[r][k] <= (op_t2_q.first ? '0 : segment_q[r][k]) + (take[k] ? value[k] : '0);
+          segment_q[r][k] <= (op_t1_q.first ? '0 : segment_q[r][k]) + (take[k] ? value[k] : '0);
         end
       end
-      template_sum_q <= (op_t2_q.first ? '0 : template_sum_q) + SUM_BITS'(template_row_sum_q);
+      template_sum_q <= (op_t1_q.first ? '0 : template_sum_q) + SUM_BITS'(template_row_sum_q);
     end
   end
 
   // Form the rounded sum differences of each candidate after the last row of a part
   always_ff @(posedge clk) begin
-    if (op_c_q.valid && op_c_q.sum && op_c_q.last) begin
+    if (op_t2_q.valid && op_t2_q.sum && op_t2_q.last) begin
       logic [SUM_BITS+1:0] rounding;
-      rounding = (SUM_BITS + 2)'(1) << mean_shift[op_c_q.part];
+      rounding = (SUM_BITS + 2)'(1) << mean_shift[op_t2_q.part];
       rounding = rounding >> 1;
       for (int k = 0; k < 5; k++) begin
-        if (op_c_q.template_mode) begin
-          difference_q[0][k] <= $signed({2'b00, template_sum_q}) - $signed({2'b00, segment_q[0][SEGMENT[k]]})
+        if (op_t2_q.template_mode) begin
+          mean_difference_q[0][k] <= $signed({2'b00, template_sum_q}) - $signed({2'b00, segment_q[0][SEGMENT[k]]})
                               + $signed(rounding);
-          difference_q[1][k] <= $signed({2'b00, template_sum_q}) - $signed({2'b00, segment_q[1][SEGMENT[k]]})
+          mean_difference_q[1][k] <= $signed({2'b00, template_sum_q}) - $signed({2'b00, segment_q[1][SEGMENT[k]]})
                               + $signed(rounding);
         end else begin
-          difference_q[0][k] <= $signed({2'b00, segment_q[0][SEGMENT[k]]})
+          mean_difference_q[0][k] <= $signed({2'b00, segment_q[0][SEGMENT[k]]})
                               - $signed({2'b00, segment_q[1][SEGMENT[MIRROR[k]]]}) + $signed(rounding);
-          difference_q[1][k] <= '0;
+          mean_difference_q[1][k] <= '0;
         end
       end
     end
@@ -317,12 +338,12 @@ module dmvr_cost
 
   // Shift the differences into the mean table
   always_ff @(posedge clk) begin
-    if (cost_op_q.valid && cost_op_q.sum && cost_op_q.last) begin
+    if (op_c_q.valid && op_c_q.sum && op_c_q.last) begin
       for (int s = 0; s < 2; s++) begin
         for (int k = 0; k < 5; k++) begin
           logic signed [SUM_BITS+1:0] shifted;
-          shifted = difference_q[s][k] >>> mean_shift[cost_op_q.part];
-          mean_q[s][cost_op_q.part][k] <= shifted[MEAN_BITS-1:0];
+          shifted = mean_difference_q[s][k] >>> mean_shift[op_c_q.part];
+          mean_q[s][op_c_q.part][k] <= shifted[MEAN_BITS-1:0];
         end
       end
     end

@@ -113,8 +113,8 @@ module dmvr_search
   logic        fit_done;
   fraction_t   fit_x_fraction;
   fraction_t   fit_y_fraction;
-  fraction_t   fraction_x_q [2];
-  fraction_t   fraction_y_q [2];
+  fraction_t   fraction_x_q;
+  fraction_t   fraction_y_q;
 
   // Results per subblock
   offset_t     bilateral_x_q [4];
@@ -435,16 +435,21 @@ module dmvr_search
     end
   end
 
-  // Prepare the center and the missing neighbors for each possible move
+  // Prepare the center and the missing neighbors of each possible move ahead of the compare
+  offset_t    moved_x [2][8];
+  offset_t    moved_y [2][8];
+  logic [4:0] moved_remaining [2][8];
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic [4:0] reach;
-      next_x[w] = center_x_q[w] + offset_t'(step_x(winner_direction[w]));
-      next_y[w] = center_y_q[w] + offset_t'(step_y(winner_direction[w]));
-      reach = in_range(next_x[w], next_y[w]);
-      reach[DIRECTION_CENTER] = 1'b0;
-      reach[opposite(winner_direction[w])] = 1'b0;
-      next_remaining[w] = reach;
+      for (int d = 0; d < 8; d++) begin
+        moved_x[w][d] = center_x_q[w] + offset_t'(step_x(3'(d)));
+        moved_y[w][d] = center_y_q[w] + offset_t'(step_y(3'(d)));
+        moved_remaining[w][d] = in_range(moved_x[w][d], moved_y[w][d]) & ~5'b00001 & ~(5'b00001 << opposite(3'(d)));
+      end
+      next_x[w] = moved_x[w][winner_direction[w]];
+      next_y[w] = moved_y[w][winner_direction[w]];
+      next_remaining[w] = moved_remaining[w][winner_direction[w]];
     end
   end
 
@@ -568,13 +573,34 @@ module dmvr_search
           move_direction_q[w] <= winner_direction[w];
         end
         if (rotate_q[w]) begin
-          cost_q[w][DIRECTION_CENTER] <= cost_q[w][v];
+          cost_q[w][DIRECTION_CENTER] <= neighbor_cost(1'(w), v);
           cost_q[w][opposite(v)] <= cost_q[w][DIRECTION_CENTER];
           best_cost_q[w] <= cost_q[w][DIRECTION_CENTER];
           best_direction_q[w] <= opposite(v);
         end
       end
     end
+  end
+
+  // Cost of a neighbor of a walk's center
+  function automatic cost_t neighbor_cost(logic walk, logic [2:0] toward);
+    case (toward)
+      DIRECTION_LEFT: return cost_q[walk][DIRECTION_LEFT];
+      DIRECTION_RIGHT: return cost_q[walk][DIRECTION_RIGHT];
+      DIRECTION_UP: return cost_q[walk][DIRECTION_UP];
+      default: return cost_q[walk][DIRECTION_DOWN];
+    endcase
+  endfunction
+
+  // Mean removal of the pass about to start
+  logic pass_mean;
+
+  always_comb begin
+    case (pass_q)
+      2'd1: pass_mean = block_q.settings.mean_removed[0];
+      2'd2: pass_mean = block_q.settings.mean_removed[1];
+      default: pass_mean = block_q.settings.mean_removed[2];
+    endcase
   end
 
   // Step cap of the pass about to start
@@ -613,7 +639,7 @@ module dmvr_search
       end
       template_mode_q <= pass_q == 2'd3;
       merge_q <= pass_q == 2'd1 && wide;
-      mean_q <= block_q.settings.mean_removed[pass_q - 2'd1];
+      mean_q <= pass_mean;
       width_q <= width_code + 2'd1;
       rows_q <= 6'd8 << height_code;
       has_top_q <= subblock_top;
@@ -656,7 +682,7 @@ module dmvr_search
             counter_q <= '0;
             part_q <= pass_q == 2'd3 && !subblock_top;
             sweep_open_q <= 1'b1;
-            state_q <= block_q.settings.mean_removed[pass_q - 2'd1] ? STATE_SUM : STATE_SAD;
+            state_q <= pass_mean ? STATE_SUM : STATE_SAD;
           end else begin
             case (pass_q)
               2'd1: pass_q <= 2'd2;
@@ -692,7 +718,7 @@ module dmvr_search
               part_q <= 1'b1;
             end else begin
               part_q <= first_part;
-              gap_q <= 3'd4;
+              gap_q <= 3'd3;
               state_q <= STATE_GAP;
             end
           end
@@ -802,11 +828,11 @@ module dmvr_search
     end
   end
 
-  // Keep the fractions of each walk
+  // Keep the L0 fractions until the L1 walk is fitted
   always_ff @(posedge clk) begin
-    if (state_q == STATE_FIT_WAIT && fit_done) begin
-      fraction_x_q[fit_walk_q] <= fit_x_fraction;
-      fraction_y_q[fit_walk_q] <= fit_y_fraction;
+    if (state_q == STATE_FIT_WAIT && fit_done && !fit_walk_q) begin
+      fraction_x_q <= fit_x_fraction;
+      fraction_y_q <= fit_y_fraction;
     end
   end
 
@@ -841,8 +867,8 @@ module dmvr_search
             template_x_q[w][subblock_q] <= center_x_q[w];
             template_y_q[w][subblock_q] <= center_y_q[w];
           end
-          template_fx_q[0][subblock_q] <= fraction_x_q[0];
-          template_fy_q[0][subblock_q] <= fraction_y_q[0];
+          template_fx_q[0][subblock_q] <= fraction_x_q;
+          template_fy_q[0][subblock_q] <= fraction_y_q;
           template_fx_q[1][subblock_q] <= fit_x_fraction;
           template_fy_q[1][subblock_q] <= fit_y_fraction;
           template_done_q[subblock_q] <= 1'b1;
