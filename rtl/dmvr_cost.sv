@@ -36,6 +36,13 @@ module dmvr_cost
   localparam int SEGMENT [5] = '{2, 1, 3, 0, 4};
   localparam int MIRROR [5] = '{0, 2, 1, 4, 3};
 
+  // The sweeps are scheduled for two halves of 16 lanes; other lane counts are not built
+  property lane_count;
+    @(posedge clk) COLUMNS == 32;
+  endproperty
+
+  assert property (lane_count);
+
   typedef logic signed [MEAN_BITS-1:0] mean_t;
   typedef logic [SUM_BITS-1:0] sum_t;
 
