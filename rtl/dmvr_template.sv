@@ -328,6 +328,22 @@ module dmvr_template
     end
   end
 
+  // A beat never replaces a held one before its last word is written
+  property held_beat_written;
+    @(posedge clk) disable iff (reset)
+      accept && held_busy_q |-> write_now && held_word_q == 2'd3;
+  endproperty
+
+  assert property (held_beat_written);
+
+  // Pass-3 reads follow a cycle in which pass3_active was already high
+  property reads_announced;
+    @(posedge clk) disable iff (reset)
+      read_enable |-> $past(pass3_active);
+  endproperty
+
+  assert property (reads_announced);
+
   assign nbr_ready = ready_q;
   assign template_full = full_q;
   assign template_ready = full_q[oldest_q] && loaded_q;
