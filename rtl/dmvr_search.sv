@@ -546,38 +546,42 @@ module dmvr_search
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
-      logic [2:0] v;
-      v = move_direction_q[w];
-
       if (start_walk) begin
         center_x_q[w] <= w == 0 ? start_x : -start_x;
         center_y_q[w] <= w == 0 ? start_y : -start_y;
         moves_q[w] <= '0;
         final_round_q[w] <= cap_for_pass() == 3'd0;
-      end else begin
-        if (arrive_a[w]) begin
-          cost_q[w][arrive_a_direction[w]] <= arrive_a_cost[w];
-        end
-        if (arrive_b[w]) begin
-          cost_q[w][arrive_b_direction[w]] <= arrive_b_cost[w];
-        end
-        if (arrive_a[w] || arrive_b[w]) begin
-          best_cost_q[w] <= winner_cost[w];
-          best_direction_q[w] <= winner_direction[w];
-        end
-        if (round_end && continues[w]) begin
-          center_x_q[w] <= next_x[w];
-          center_y_q[w] <= next_y[w];
-          moves_q[w] <= moves_q[w] + 3'd1;
-          final_round_q[w] <= moves_q[w] + 3'd1 == cap_q;
-          move_direction_q[w] <= winner_direction[w];
-        end
-        if (rotate_q[w]) begin
-          cost_q[w][DIRECTION_CENTER] <= neighbor_cost(1'(w), v);
-          cost_q[w][opposite(v)] <= cost_q[w][DIRECTION_CENTER];
-          best_cost_q[w] <= cost_q[w][DIRECTION_CENTER];
-          best_direction_q[w] <= opposite(v);
-        end
+      end else if (round_end && continues[w]) begin
+        center_x_q[w] <= next_x[w];
+        center_y_q[w] <= next_y[w];
+        moves_q[w] <= moves_q[w] + 3'd1;
+        final_round_q[w] <= moves_q[w] + 3'd1 == cap_q;
+        move_direction_q[w] <= winner_direction[w];
+      end
+    end
+  end
+
+  // Costs and best neighbor; stale values of a new walk are never read, since
+  // its known flags start clear
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      logic [2:0] v;
+      v = move_direction_q[w];
+      if (arrive_a[w]) begin
+        cost_q[w][arrive_a_direction[w]] <= arrive_a_cost[w];
+      end
+      if (arrive_b[w]) begin
+        cost_q[w][arrive_b_direction[w]] <= arrive_b_cost[w];
+      end
+      if (arrive_a[w] || arrive_b[w]) begin
+        best_cost_q[w] <= winner_cost[w];
+        best_direction_q[w] <= winner_direction[w];
+      end
+      if (rotate_q[w]) begin
+        cost_q[w][DIRECTION_CENTER] <= neighbor_cost(1'(w), v);
+        cost_q[w][opposite(v)] <= cost_q[w][DIRECTION_CENTER];
+        best_cost_q[w] <= cost_q[w][DIRECTION_CENTER];
+        best_direction_q[w] <= opposite(v);
       end
     end
   end
