@@ -42,6 +42,8 @@ module dmvr_tb;
   logic block_left [BLOCK_DEPTH];
   int block_end_cycle [BLOCK_DEPTH];
   int neighbor_release [BLOCK_DEPTH];
+  int reference_end [BLOCK_DEPTH];
+  int neighbor_end [BLOCK_DEPTH];
   int reference_block [REFERENCE_DEPTH];
   int neighbor_block [NEIGHBOR_DEPTH];
 
@@ -123,6 +125,8 @@ module dmvr_tb;
   int blocks_commanded;
   int blocks_finished;
   int output_stall_left;
+  int long_stalls;
+  int stalled_records;
   int input_gap_left [3];
   logic [31:0] random_state [4];
 
@@ -227,6 +231,8 @@ module dmvr_tb;
               end
               reference_total += references;
               neighbor_total += neighbors;
+              reference_end[block_count] = reference_total;
+              neighbor_end[block_count] = neighbor_total;
               record_total += records;
               block_count++;
             end
@@ -388,6 +394,17 @@ module dmvr_tb;
     reference_taken = ref_valid && ref_ready;
     neighbor_taken = nbr_valid && nbr_ready;
     record_taken = mv_valid && mv_ready;
+    if (mv_valid && !mv_ready) begin
+      stalled_records++;
+    end
+
+    // Check that a sample port is ready only for a block already commanded
+    if (ref_ready && rst_n && reference_index >= (blocks_commanded > 0 ? reference_end[blocks_commanded - 1] : 0)) begin
+      fail("ref_ready is high with no commanded block waiting for reference beats");
+    end
+    if (nbr_ready && rst_n && neighbor_index >= (blocks_commanded > 0 ? neighbor_end[blocks_commanded - 1] : 0)) begin
+      fail("nbr_ready is high with no commanded block waiting for neighbor beats");
+    end
 
     // Check beats against their commands
     if (reference_taken) begin
@@ -560,6 +577,7 @@ module dmvr_tb;
       mv_ready <= 1'b0;
     end else if (random_below(3, 3000) == 0) begin
       output_stall_left = 200 + random_below(3, 2800);
+      long_stalls++;
       mv_ready <= 1'b0;
     end else begin
       mv_ready <= random_below(3, 100) < 60;
@@ -638,6 +656,13 @@ module dmvr_tb;
 
   // Pulse rst_n low, load the next traffic while it is low and wait for the release
   task automatic pulse_reset(int cycles, int delay, string next_case, logic stray_word, int next_limit);
+    @(negedge clk);
+    $display("cycle %0d: rst_n low for %0d cycles after %0d records, %0d command words, %0d reference and %0d neighbor beats",
+             cycle, cycles, record_index, command_index, reference_index, neighbor_index);
+    if (mv_valid && !mv_ready) begin
+      $display("cycle %0d: a record is waiting at mv_valid", cycle);
+    end
+    @(posedge clk);
     reset_request = cycles;
     driver_delay = delay;
     wait (in_reset);
@@ -706,7 +731,7 @@ module dmvr_tb;
     $display("reset 4: records waiting at mv_valid");
     wait (record_index >= 1);
     output_hold = 1'b1;
-    wait (mv_valid);
+    wait (mv_valid && !mv_ready);
     repeat (50) @(posedge clk);
     pulse_reset(5, 0, "reset_post", 1'b0, COMMAND_DEPTH);
     check_restart();
@@ -759,6 +784,8 @@ module dmvr_tb;
     blocks_commanded = 0;
     blocks_finished = 0;
     output_stall_left = 0;
+    long_stalls = 0;
+    stalled_records = 0;
     input_gap_left = '{0, 0, 0};
     first_command_cycle = -1;
 
@@ -809,6 +836,9 @@ module dmvr_tb;
     end
 
     // Final checks
+    if (output_stalls) begin
+      $display("back-pressure: %0d cycles with a record held, %0d long stalls", stalled_records, long_stalls);
+    end
     if (measure_blocks) begin
       report_block_figure();
     end
