@@ -226,7 +226,7 @@ The top part is the 4 x W reconstructed samples directly above the block, row 0 
      - template and ``left_available``
      - ``H/4``
 
-A 32x32 block with both parts takes 16 neighbor beats. The template macro has one port and pass 3 reads have priority, so ``nbr_ready`` is low while pass 3 reads, and the port takes at most one beat every four cycles.
+A 32x32 block with both parts takes 16 neighbor beats. The template macro has one port and pass 3 reads have priority, so ``nbr_ready`` is low while a block's top template is loaded into its register buffer and for the whole of that block's pass 3. The port takes at most one beat every four cycles.
 
 Records
 -------
@@ -280,7 +280,7 @@ Where requests meet
    * - Configuration packet against blocks already accepted
      - Applies only to blocks whose first word comes after it
    * - Template writes against pass-3 reads of the template macro
-     - Reads win; ``nbr_ready`` is low until the reads of that pass-3 sweep are done. Writes go to the other bank, so the order is free for the data.
+     - Reads win; ``nbr_ready`` is low from the loading of the top template until the block's last record. Writes go to the other bank, so the order is free for the data.
    * - Window load of the next block against the search of the current one
      - They use different banks. A load starts when its block is accepted and its bank is free; the search starts when the load is complete and the previous search has ended, so the order is free.
    * - Pass 3 against a template that is still loading

@@ -171,11 +171,15 @@ Pipeline and cycle budget
    * - S
      - Row-alignment shift
    * - D
-     - Lane differences, mean removal, absolute values, segment sums begin
+     - Lane differences, segment sums begin
+   * - M
+     - Mean removal and absolute values
    * - T1, T2
      - Adder trees and row accumulation
    * - C
      - Candidate cost registered after its last row
+
+The segment sums for the mean are taken from two 17-lane halves of each shifter, 34 columns aligned one column left of the round's center, which covers the three horizontal offsets that a round's candidates use with far fewer cells than sums over the unaligned 48-sample row. In 8- and 16-wide bilateral rounds two horizontal candidates share a sweep, one in each lane half. In pass 3 the L0 and L1 walks share the lanes, with 4 rows of top template and then h rows of left template per candidate. After a turn, a neighbor that was costed in an earlier round is evaluated again rather than looked up; its cost is the same, so only the cycle count changes.
 
 The search loop runs from stage C of a round's last candidate to the next round's first row leaving the macro in stage R: compare, move and next address, address register, read. It is at most 4 cycles. An assertion in ``dmvr_search`` holds it, and the project's loop check runs the testbench with it.
 
