@@ -84,16 +84,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Set the lead with delay buffers at the early root
+# Padding stops at the lead nearest the target, taking back a buffer that overshoots by more.
 set macro_input [list "[get_full_name $macro_root]/A"]
 set register_input $register_roots
-set pads 0
 set delay_buffers {}
+set last_error {}
 while {1} {
   set register_mean [register_mean $block slow]
-  set lead [expr {$register_mean - [mean [macro_arrivals $macro_pins slow]]}]
-  puts [format "cts: registers at %.1f ps, macros lead by %.1f ps with %d delay buffers" $register_mean $lead $pads]
-  if {abs($lead - $macro_lead) <= $lead_tolerance || $pads >= 16} break
-  if {$lead > $macro_lead} {
+  set error [expr {$register_mean - [mean [macro_arrivals $macro_pins slow]] - $macro_lead}]
+  puts [format "cts: registers at %.1f ps, macros lead by %.1f ps with %d delay buffers" \
+    $register_mean [expr {$error + $macro_lead}] [llength $delay_buffers]]
+  if {abs($error) <= $lead_tolerance || [llength $delay_buffers] >= 16} break
+  if {$last_error ne "" && $error * $last_error < 0} {
+    if {abs($last_error) < abs($error)} {
+      remove_buffers [list [lindex $delay_buffers end]]
+      set delay_buffers [lrange $delay_buffers 0 end-1]
+      estimate_parasitics -placement
+      puts [format "cts: last delay buffer taken back, lead %.1f ps" [expr {$last_error + $macro_lead}]]
+    }
+    break
+  }
+  if {$error > 0} {
     set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $macro_input] \
       -location $root_place -buffer_name clk_macro_delay -net_name clk_macro_delay]
     set macro_input [list "[get_full_name $pad]/A"]
@@ -103,7 +114,7 @@ while {1} {
     set register_input [list "[get_full_name $pad]/A"]
   }
   lappend delay_buffers $pad
-  incr pads
+  set last_error $error
   estimate_parasitics -placement
 }
 set_dont_touch [concat [list $macro_root] $delay_buffers]
