@@ -45,11 +45,12 @@ synth: $(SYNTH_NETLIST)
 EQUIV_DIR ?= build/eqcheck
 LAYOUT_LAST_DB ?= build/layout/4_dpl.odb
 
-ifneq ($(wildcard flow/layout.mk),)
-EQUIV_NETLIST ?= $(EQUIV_DIR)/layout.v
-$(EQUIV_NETLIST): $(LAYOUT_LAST_DB)
+$(EQUIV_DIR)/layout.v: $(LAYOUT_LAST_DB)
 	@mkdir -p $(@D)
 	@$(WRITE_LAYOUT_NETLIST) $< $@ $(EQUIV_DIR)/layout_netlist.log
+
+ifneq ($(wildcard flow/layout.mk),)
+EQUIV_NETLIST ?= $(EQUIV_DIR)/layout.v
 else
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 endif
