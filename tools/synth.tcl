@@ -103,6 +103,8 @@ if {$slvt_share > $::env(SLVT_MAX_SHARE)} {
 
 # Report the worst endpoint of each unit
 set worst {}
+set failing {}
+set negative {}
 set endpoints [concat [all_registers -data_pins] [all_outputs]]
 foreach cell [get_cells *] {
   if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
@@ -119,11 +121,18 @@ foreach pin $endpoints {
   if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
     dict set worst $unit [list $slack $pin]
   }
+  if {$slack < 0} {
+    dict incr failing $unit
+    dict set negative $unit [expr {[dict exists $negative $unit] ? [dict get $negative $unit] + $slack : $slack}]
+  }
 }
 set report [open $out_dir/unit_paths.txt w]
 close $report
-dict for {unit entry} $worst {
-  lassign $entry slack pin
-  puts [format "synth: %-14s worst slack %8.1f ps at %s" $unit $slack [get_full_name $pin]]
+foreach unit [lsort [dict keys $worst]] {
+  lassign [dict get $worst $unit] slack pin
+  set below [expr {[dict exists $failing $unit] ? [dict get $failing $unit] : 0}]
+  set total [expr {$below ? [dict get $negative $unit] : 0.0}]
+  puts [format "synth: %-14s worst slack %7.1f ps, %5d endpoints below 0, total %9.1f ps, at %s" \
+    $unit $slack $below $total [get_full_name $pin]]
   report_checks -to $pin >> $out_dir/unit_paths.txt
 }
