@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=["scan_out"])
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
+                        help="dont_care lets the netlist take any value where the RTL holds x")
     args = parser.parse_args()
 
     job = os.path.realpath(args.job)
@@ -75,15 +77,13 @@ def main():
         shutil.rmtree(stages)
     shutil.copytree(os.path.realpath(args.stages), stages)
 
-    # Read the findings of the reference
-    golden_x = "free"
+    # Show the values that the RTL leaves open, which the netlist must match whatever they hold
     findings = reference + ".findings"
     if os.path.exists(findings):
         with open(findings) as source:
             open_places = [line.strip() for line in source if line.split()[:1] and line.split()[0] in OPEN_KINDS]
         if open_places:
-            golden_x = "dont_care"
-            print(f"eqcheck job: the RTL leaves {len(open_places)} values open, so golden_x is dont_care:")
+            print(f"eqcheck job: the reference leaves {len(open_places)} values open, golden_x is {args.golden_x}:")
             for line in open_places[:20]:
                 print(f"  {line}")
 
@@ -98,7 +98,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: ['{args.clock}']",
         f"constants: {{{constants}}}",
