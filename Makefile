@@ -18,6 +18,7 @@ include flow/kit.mk
 include flow/config.mk
 -include tb/bench.mk
 -include flow/layout.mk
+-include flow/route.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
