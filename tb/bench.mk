@@ -18,7 +18,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_VIEWS) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $(BENCH_TOP) in $(BENCH_DIR)"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -j 8 -o V$(BENCH_TOP) \
 	  $(BENCH_VIEWS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }

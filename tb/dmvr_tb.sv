@@ -95,8 +95,6 @@ module dmvr_tb;
   logic input_gaps;
   logic output_stalls;
   logic late_neighbors;
-  logic measure_blocks;
-  string figure_name;
 
   // Bench state
   int cycle;
@@ -678,7 +676,7 @@ module dmvr_tb;
   endtask
 
   // Mean interval between the last records of consecutive 32x32 blocks
-  function automatic void report_block_figure();
+  function automatic int block_interval();
     longint total;
     int intervals;
     total = 0;
@@ -691,13 +689,42 @@ module dmvr_tb;
     end
     if (intervals == 0) begin
       fail("no pair of consecutive 32x32 blocks to measure");
-      return;
+      return -1;
     end
-    $display("FIGURE %s %0d", figure_name, (total + intervals / 2) / intervals);
-    if ((total + intervals / 2) / intervals > BLOCK_CYCLE_LIMIT) begin
-      fail($sformatf("%s is above %0d", figure_name, BLOCK_CYCLE_LIMIT));
+    return int'((total + intervals / 2) / intervals);
+  endfunction
+
+  // Print a block figure and hold it to the limit
+  function automatic void report_figure(string name, int value);
+    $display("FIGURE %s %0d", name, value);
+    if (value > BLOCK_CYCLE_LIMIT) begin
+      fail($sformatf("%s is above %0d", name, BLOCK_CYCLE_LIMIT));
     end
   endfunction
+
+  // Run the case with prompt neighbors, then again with late ones
+  task automatic run_late_neighbors();
+    int baseline;
+    int late;
+
+    $display("prompt neighbors");
+    wait_for_completion();
+    baseline = block_interval();
+    $display("baseline block interval %0d cycles", baseline);
+
+    $display("neighbors %0d cycles after the previous block's last record", LATE_NEIGHBOR_DELAY);
+    bench_done = 1'b0;
+    pulse_reset(4, 0, case_name, 1'b0, COMMAND_DEPTH);
+    late_neighbors = 1'b1;
+    wait_for_completion();
+    late = block_interval();
+    report_figure("late_block_cycles", late);
+
+    // A search that held passes 1 and 2 for the template would lose about the delay on every block
+    if (late > baseline + LATE_NEIGHBOR_DELAY / 2) begin
+      fail($sformatf("late neighbors lengthen the block interval from %0d to %0d cycles", baseline, late));
+    end
+  endtask
 
   // Interrupt reset_pre traffic with rst_n and finish with reset_post
   task automatic run_reset();
@@ -811,9 +838,7 @@ module dmvr_tb;
     end
     input_gaps = test_name == "stalls";
     output_stalls = test_name == "stalls";
-    late_neighbors = test_name == "late_neighbors";
-    measure_blocks = test_name == "workload" || test_name == "late_neighbors";
-    figure_name = test_name == "workload" ? "block_cycles" : "late_block_cycles";
+    late_neighbors = 1'b0;
     $display("dmvr_tb: test %s, case %s, seed %0d, period %0.3f ns", test_name,
              test_name == "reset" ? "reset_pre, reset_post" : case_name, seed, period_ns);
 
@@ -831,6 +856,8 @@ module dmvr_tb;
 
     if (test_name == "reset") begin
       run_reset();
+    end else if (test_name == "late_neighbors") begin
+      run_late_neighbors();
     end else begin
       wait_for_completion();
     end
@@ -839,8 +866,8 @@ module dmvr_tb;
     if (output_stalls) begin
       $display("back-pressure: %0d cycles with a record held, %0d long stalls", stalled_records, long_stalls);
     end
-    if (measure_blocks) begin
-      report_block_figure();
+    if (test_name == "workload") begin
+      report_figure("block_cycles", block_interval());
     end
     finish_run();
   end
