@@ -27,6 +27,7 @@ module dmvr_cost
   localparam int PARTIAL_BITS = ABS_BITS + 3;
   localparam int GROUP_BITS = SAMPLE_BITS + 4;
   localparam int ROW_SUM_BITS = SAMPLE_BITS + 6;
+  localparam int EDGE_BITS = SAMPLE_BITS + 1;
 
   // Half 1 starts at lane 17 of the aligned rows, whose halves are 17 lanes wide
   localparam int HALF_LANES_OFFSET = 17;
@@ -66,7 +67,7 @@ module dmvr_cost
 
   // Segment sums of each reference and of the template
   logic [4:0][GROUP_BITS-1:0]       group_q [2];
-  logic [3:0][SAMPLE_BITS-1:0]      edge_q [2];
+  logic [2:0][EDGE_BITS-1:0]        edge_pair_q [2];
   logic [2:0][GROUP_BITS-1:0]       template_group_q;
   logic [2:0][ROW_SUM_BITS-1:0]     row_sum_q [2];
   logic [ROW_SUM_BITS-1:0]          template_row_sum_q;
@@ -224,7 +225,7 @@ module dmvr_cost
     end
   end
 
-  // Begin the segment sums: groups of lanes and the four edge samples
+  // Begin the segment sums: groups of lanes and the sums of adjacent edge samples
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       logic [33:0][SAMPLE_BITS-1:0] lanes;
@@ -250,26 +251,31 @@ module dmvr_cost
         group_q[r][3] <= width == WIDTH_32 ? upper : '0;
         group_q[r][4] <= width == WIDTH_32 ? top : '0;
       end
-      edge_q[r][0] <= lanes[0];
-      edge_q[r][1] <= lanes[1];
-      case (width)
-        WIDTH_4: begin
-          edge_q[r][2] <= lanes[4];
-          edge_q[r][3] <= lanes[5];
-        end
-        WIDTH_8: begin
-          edge_q[r][2] <= lanes[8];
-          edge_q[r][3] <= lanes[9];
-        end
-        WIDTH_16: begin
-          edge_q[r][2] <= lanes[16];
-          edge_q[r][3] <= lanes[17];
-        end
-        default: begin
-          edge_q[r][2] <= lanes[32];
-          edge_q[r][3] <= lanes[33];
-        end
-      endcase
+      begin
+        logic [SAMPLE_BITS-1:0] next;
+        logic [SAMPLE_BITS-1:0] after;
+        case (width)
+          WIDTH_4: begin
+            next = lanes[4];
+            after = lanes[5];
+          end
+          WIDTH_8: begin
+            next = lanes[8];
+            after = lanes[9];
+          end
+          WIDTH_16: begin
+            next = lanes[16];
+            after = lanes[17];
+          end
+          default: begin
+            next = lanes[32];
+            after = lanes[33];
+          end
+        endcase
+        edge_pair_q[r][0] <= EDGE_BITS'(lanes[0]) + EDGE_BITS'(lanes[1]);
+        edge_pair_q[r][1] <= EDGE_BITS'(lanes[1]) + EDGE_BITS'(next);
+        edge_pair_q[r][2] <= EDGE_BITS'(next) + EDGE_BITS'(after);
+      end
     end
   end
 
@@ -287,15 +293,14 @@ module dmvr_cost
     template_group_q <= total;
   end
 
-  // Finish the row sums at the three column offsets
+  // Finish the row sums at the three column offsets. Each is written as one sum of
+  // its own terms, because a shared sum of the groups would end in its own carry chain.
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      logic [ROW_SUM_BITS-1:0] core;
-      core = ROW_SUM_BITS'(group_q[r][0]) + ROW_SUM_BITS'(group_q[r][1]) + ROW_SUM_BITS'(group_q[r][2])
-           + ROW_SUM_BITS'(group_q[r][3]) + ROW_SUM_BITS'(group_q[r][4]);
-      row_sum_q[r][0] <= core + ROW_SUM_BITS'(edge_q[r][0]) + ROW_SUM_BITS'(edge_q[r][1]);
-      row_sum_q[r][1] <= core + ROW_SUM_BITS'(edge_q[r][1]) + ROW_SUM_BITS'(edge_q[r][2]);
-      row_sum_q[r][2] <= core + ROW_SUM_BITS'(edge_q[r][2]) + ROW_SUM_BITS'(edge_q[r][3]);
+      for (int k = 0; k < 3; k++) begin
+        row_sum_q[r][k] <= ROW_SUM_BITS'(edge_pair_q[r][k]) + ROW_SUM_BITS'(group_q[r][0]) + ROW_SUM_BITS'(group_q[r][1])
+                         + ROW_SUM_BITS'(group_q[r][2]) + ROW_SUM_BITS'(group_q[r][3]) + ROW_SUM_BITS'(group_q[r][4]);
+      end
     end
     template_row_sum_q <= ROW_SUM_BITS'(template_group_q[0]) + ROW_SUM_BITS'(template_group_q[1])
                         + ROW_SUM_BITS'(template_group_q[2]);
