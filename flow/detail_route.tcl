@@ -33,7 +33,7 @@ set markers [finish_route]
 puts "detail_route: $markers markers after the route"
 
 # Repair timing on extracted wires
-repair_routed_timing -rounds 3 -hold_margin 3 -extract_args [list -ext_model_file $::env(KIT_RCX)] \
+repair_routed_timing -rounds 3 -hold_margin 8 -extract_args [list -ext_model_file $::env(KIT_RCX)] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 puts [format "detail_route: setup %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
 

@@ -152,7 +152,7 @@ global_route -start_incremental
 # Repair timing on the routes
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
