@@ -48,8 +48,8 @@ module dmvr_tb;
   int neighbor_block [NEIGHBOR_DEPTH];
 
   // Ports
-  logic         clk;
-  logic         rst_n;
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
   logic         cmd_valid;
   logic         cmd_ready;
   logic [63:0]  cmd_data;
@@ -97,21 +97,21 @@ module dmvr_tb;
   logic late_neighbors;
 
   // Bench state
-  int cycle;
-  int error_count;
-  int mismatch_count;
-  int idle_cycles;
-  logic bench_done;
-  logic finished;
-  logic reset_seen;
-  logic in_reset;
-  int edges_out_of_reset;
-  int reset_release_cycle;
-  int first_command_cycle;
-  int reset_request;
-  int driver_delay;
-  int command_limit;
-  logic output_hold;
+  int cycle = 0;
+  int error_count = 0;
+  int mismatch_count = 0;
+  int idle_cycles = 0;
+  logic bench_done = 1'b0;
+  logic finished = 1'b0;
+  logic reset_seen = 1'b0;
+  logic in_reset = 1'b1;
+  int edges_out_of_reset = 0;
+  int reset_release_cycle = 0;
+  int first_command_cycle = -1;
+  int reset_request = 0;
+  int driver_delay = 0;
+  int command_limit = COMMAND_DEPTH;
+  logic output_hold = 1'b0;
 
   int command_index;
   int command_offered;
@@ -387,12 +387,13 @@ module dmvr_tb;
     logic neighbor_taken;
     logic record_taken;
 
+    // Count no transfer at an edge that samples rst_n low, where the unit and its neighbors are reset
     cycle++;
-    command_taken = cmd_valid && cmd_ready;
-    reference_taken = ref_valid && ref_ready;
-    neighbor_taken = nbr_valid && nbr_ready;
-    record_taken = mv_valid && mv_ready;
-    if (mv_valid && !mv_ready) begin
+    command_taken = rst_n && cmd_valid && cmd_ready;
+    reference_taken = rst_n && ref_valid && ref_ready;
+    neighbor_taken = rst_n && nbr_valid && nbr_ready;
+    record_taken = rst_n && mv_valid && mv_ready;
+    if (rst_n && mv_valid && !mv_ready) begin
       stalled_records++;
     end
 
@@ -493,6 +494,20 @@ module dmvr_tb;
 
   // Drivers, away from the sampling edge
   always @(negedge clk) begin
+    // Hold everything until the first rising edge, since the clock can start high from a random state
+    if (!reset_seen) begin
+      rst_n <= 1'b0;
+      cmd_valid <= 1'b0;
+      ref_valid <= 1'b0;
+      nbr_valid <= 1'b0;
+      mv_ready <= 1'b0;
+    end else begin
+      drive_inputs();
+    end
+  end
+
+  // Step the reset pin and offer the next items
+  task automatic drive_inputs();
     logic drive_off;
 
     // Step the reset pin
@@ -580,7 +595,7 @@ module dmvr_tb;
     end else begin
       mv_ready <= random_below(3, 100) < 60;
     end
-  end
+  endtask
 
   // Choose the idle cycles after an offer
   function automatic int pick_gap(int stream);
