@@ -65,7 +65,7 @@ module dmvr_loader
   // Horizontal sample pairs
   logic [SAMPLE_BITS-1:0]        pair_base_q [LANES];
   logic signed [SAMPLE_BITS:0]   pair_step_q [LANES];
-  logic [3:0]                    pair_fraction_q;
+  logic [3:0]                    pair_fraction_q [LANES];
   logic [1:0]                    pair_group_q;
   logic [5:0]                    pair_row_q;
   logic                          pair_ref_q;
@@ -75,6 +75,7 @@ module dmvr_loader
   filtered_t  horizontal_q;
   logic [3:0] horizontal_fraction_q;
   logic [1:0] horizontal_group_q;
+  logic [1:0] horizontal_select_q [LANES];
   logic [5:0] horizontal_row_q;
   logic       horizontal_ref_q;
   logic       horizontal_bank_q;
@@ -82,7 +83,7 @@ module dmvr_loader
   // Vertical sample pairs
   logic [FILTERED_BITS-1:0]        vertical_base_q [LANES];
   logic signed [FILTERED_BITS:0]   vertical_step_q [LANES];
-  logic [3:0]                      vertical_fraction_q;
+  logic [3:0]                      vertical_fraction_q [LANES];
   logic [1:0]                      vertical_group_q;
   logic [5:0]                      vertical_row_q;
   logic                            vertical_ref_q;
@@ -100,6 +101,7 @@ module dmvr_loader
 
   logic        datapath_clk;
   logic        datapath_enable;
+  logic [GROUPS-1:0] row_group_clk;
   logic [1:0]  load_width;
   logic [1:0]  load_height;
   logic        accept;
@@ -112,6 +114,7 @@ module dmvr_loader
   beat_t       right_sample;
   filtered_t   horizontal_next;
   filtered_t   row_above;
+  logic [3:0]  pair_fraction;
   beat_t       window_next;
 
   logic signed [FILTERED_BITS:0]   horizontal_sum [LANES];
@@ -228,12 +231,16 @@ module dmvr_loader
     right_sample[LANES-1] = input_data_q[0];
   end
 
+  // Give each lane its own copy of the fraction, so that no register drives the
+  // multipliers of all sixteen lanes.
+  assign pair_fraction = previous_ref_q ? entries[previous_bank_q].mv1_x[3:0] : entries[previous_bank_q].mv0_x[3:0];
+
   always_ff @(posedge datapath_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       pair_base_q[lane] <= previous_data_q[lane];
       pair_step_q[lane] <= $signed({1'b0, right_sample[lane]}) - $signed({1'b0, previous_data_q[lane]});
+      pair_fraction_q[lane] <= pair_fraction;
     end
-    pair_fraction_q <= previous_ref_q ? entries[previous_bank_q].mv1_x[3:0] : entries[previous_bank_q].mv0_x[3:0];
     pair_group_q <= previous_beat_q;
     pair_row_q <= previous_row_q;
     pair_ref_q <= previous_ref_q;
@@ -243,7 +250,7 @@ module dmvr_loader
   // Filter horizontally as 16 I(x) + fx (I(x+1) - I(x))
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      horizontal_sum[lane] = $signed({1'b0, pair_base_q[lane], 4'b0000}) + $signed({1'b0, pair_fraction_q}) * pair_step_q[lane];
+      horizontal_sum[lane] = $signed({1'b0, pair_base_q[lane], 4'b0000}) + $signed({1'b0, pair_fraction_q[lane]}) * pair_step_q[lane];
       horizontal_next[lane] = horizontal_sum[lane][FILTERED_BITS-1:0];
     end
   end
@@ -256,13 +263,20 @@ module dmvr_loader
     horizontal_q <= horizontal_next;
     horizontal_fraction_q <= pair_ref_q ? entries[pair_bank_q].mv1_y[3:0] : entries[pair_bank_q].mv0_y[3:0];
     horizontal_group_q <= pair_group_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      horizontal_select_q[lane] <= pair_group_q;
+    end
     horizontal_row_q <= pair_row_q;
     horizontal_ref_q <= pair_ref_q;
     horizontal_bank_q <= pair_bank_q;
   end
 
-  // Pair each group with the same group of the row above
-  assign row_above = horizontal_group_q[1] ? row_buffer_q[2] : row_buffer_q[horizontal_group_q[0]];
+  // Pair each group with the same group of the row above, by a copy of the group for each lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_above[lane] = horizontal_select_q[lane][1] ? row_buffer_q[2][lane] : row_buffer_q[horizontal_select_q[lane][0]][lane];
+    end
+  end
 
   always_ff @(posedge clk) begin
     vertical_valid_q <= !reset && horizontal_valid_q && horizontal_row_q != 6'd0;
@@ -278,8 +292,8 @@ module dmvr_loader
     for (int lane = 0; lane < LANES; lane++) begin
       vertical_base_q[lane] <= row_above[lane];
       vertical_step_q[lane] <= $signed({1'b0, horizontal_q[lane]}) - $signed({1'b0, row_above[lane]});
+      vertical_fraction_q[lane] <= horizontal_fraction_q;
     end
-    vertical_fraction_q <= horizontal_fraction_q;
     vertical_group_q <= horizontal_group_q;
     vertical_row_q <= horizontal_row_q - 6'd1;
     vertical_ref_q <= horizontal_ref_q;
@@ -291,16 +305,29 @@ module dmvr_loader
   // Filter vertically as (16 h(y) + fy (h(y+1) - h(y)) + 128) >> 8
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      vertical_sum[lane] = $signed({1'b0, vertical_base_q[lane], 4'b0000}) + $signed({1'b0, vertical_fraction_q}) * vertical_step_q[lane] + $signed(19'd128);
+      vertical_sum[lane] = $signed({1'b0, vertical_base_q[lane], 4'b0000}) + $signed({1'b0, vertical_fraction_q[lane]}) * vertical_step_q[lane]
+                         + $signed(19'd128);
       window_next[lane] = vertical_sum[lane][FILTERED_BITS+3:8];
     end
   end
 
-  // Assemble the window row and write it once its last group is in
-  always_ff @(posedge datapath_clk) begin
-    if (vertical_valid_q) begin
-      window_row_q[vertical_group_q] <= window_next;
+  // Assemble the window row on a clock for each group, which runs only when that group
+  // arrives, so that no select follows the vertical filter
+  for (genvar g = 0; g < GROUPS; g++) begin : g_row_group
+    dmvr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (vertical_valid_q && vertical_group_q == 2'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (row_group_clk[g])
+    );
+
+    always_ff @(posedge row_group_clk[g]) begin
+      window_row_q[g] <= window_next;
     end
+  end
+
+  // Write the row once its last group is in
+  always_ff @(posedge datapath_clk) begin
     write_row_q <= vertical_row_q;
     write_ref_q <= vertical_ref_q;
     write_bank_q <= vertical_bank_q;
