@@ -18,7 +18,7 @@ module dmvr_error_surface
   localparam int DIVIDEND_BITS = COST_BITS + 5;
 
   // Sequence, one bit per cycle after start
-  logic [5:0] phase_q;
+  logic [6:0] phase_q;
   logic       done_q;
 
   // Operands
@@ -31,6 +31,7 @@ module dmvr_error_surface
   logic                 fit_q;
   logic                 num_negative_q;
   logic [COST_BITS-1:0] num_magnitude_q;
+  logic [COST_BITS:0]   neighbor_sum_q;
   logic [COST_BITS:0]   den_q;
 
   // Restoring division
@@ -52,8 +53,8 @@ module dmvr_error_surface
       phase_q <= '0;
       done_q <= 1'b0;
     end else begin
-      phase_q <= start ? 6'b000001 : {phase_q[4:0], 1'b0};
-      done_q <= phase_q[5] && !start;
+      phase_q <= start ? 7'b0000001 : {phase_q[5:0], 1'b0};
+      done_q <= phase_q[6] && !start;
     end
   end
 
@@ -67,7 +68,7 @@ module dmvr_error_surface
     end
   end
 
-  // Form the numerator, denominator and the strict-minimum test
+  // Form the numerator, the strict-minimum test and the neighbor sum
   assign negative_minus_positive = {1'b0, negative_q} - {1'b0, positive_q};
   assign positive_minus_negative = positive_q - negative_q;
 
@@ -76,16 +77,23 @@ module dmvr_error_surface
       fit_q <= enable_q && center_q < negative_q && center_q < positive_q;
       num_negative_q <= negative_minus_positive[COST_BITS];
       num_magnitude_q <= negative_minus_positive[COST_BITS] ? positive_minus_negative : negative_minus_positive[COST_BITS-1:0];
-      den_q <= {1'b0, negative_q} + {1'b0, positive_q} - {center_q, 1'b0};
+      neighbor_sum_q <= {1'b0, negative_q} + {1'b0, positive_q};
+    end
+  end
+
+  // Form the denominator a cycle later, so that no phase adds three words
+  always_ff @(posedge clk) begin
+    if (phase_q[1]) begin
+      den_q <= neighbor_sum_q - {center_q, 1'b0};
     end
   end
 
   // Load 16 |num| + den against 2 den aligned to the top quotient bit
   always_ff @(posedge clk) begin
-    if (phase_q[1]) begin
+    if (phase_q[2]) begin
       remainder_q <= {num_magnitude_q, 4'b0000} + DIVIDEND_BITS'(den_q);
       divisor_q <= {den_q, 4'b0000};
-    end else if (|phase_q[5:2]) begin
+    end else if (|phase_q[6:3]) begin
       remainder_q <= quotient_bit ? difference[DIVIDEND_BITS-1:0] : remainder_q;
       divisor_q <= divisor_q >> 1;
     end
@@ -97,7 +105,7 @@ module dmvr_error_surface
   assign quotient = {quotient_q, quotient_bit};
 
   always_ff @(posedge clk) begin
-    if (|phase_q[4:2]) begin
+    if (|phase_q[5:3]) begin
       quotient_q <= quotient[2:0];
     end
   end
@@ -108,7 +116,7 @@ module dmvr_error_surface
   always_ff @(posedge clk) begin
     if (reset) begin
       fraction_q <= '0;
-    end else if (phase_q[5] && !start) begin
+    end else if (phase_q[6] && !start) begin
       if (!fit_q) begin
         fraction_q <= '0;
       end else if (num_negative_q) begin
