@@ -70,6 +70,7 @@ module dmvr_template
   logic [15:0][SAMPLE_BITS-1:0] lanes_q;
 
   logic       ready_q;
+  logic       port_reset_q;
   logic       accept;
   logic       load_issue;
   logic       write_now;
@@ -91,6 +92,12 @@ module dmvr_template
     block_top_beats = has_template && block.top_available ? (block.width_code == 2'd2 ? 4'd8 : 4'd4) : 4'd0;
     block_left_beats = has_template && block.left_available ? 4'd2 << block.height_code : 4'd0;
     block_beats = {1'b0, block_top_beats} + {1'b0, block_left_beats};
+  end
+
+  // Hold the pin reset one more cycle so that a single-cycle pulse on rst_n still
+  // keeps nbr_ready low until the unit reset has arrived.
+  always_ff @(posedge clk) begin
+    port_reset_q <= port_reset;
   end
 
   assign start = !taking_q && entry_valid[write_pointer_q] && !taken_q[write_pointer_q];
@@ -195,7 +202,7 @@ module dmvr_template
     busy_next = accept || (held_busy_q && !(write_now && held_word_q == 2'd3));
     word_next = accept ? 2'd0 : held_word_q + 2'(write_now);
     loading_next = loading_q ? !(load_issue && load_index_q == load_end) : load_begin;
-    ready_q <= !port_reset && !reset && taking_next && beats_left_next != 5'd0 && !pass3_active && !loading_next
+    ready_q <= !port_reset && !port_reset_q && !reset && taking_next && beats_left_next != 5'd0 && !pass3_active && !loading_next
             && (!busy_next || word_next == 2'd3);
   end
 

@@ -751,7 +751,7 @@ module dmvr_tb;
     pulse_reset(4, 0, "", 1'b0, COMMAND_DEPTH);
     check_restart();
 
-    // Interrupt the neighbor stream of the third block
+    // Interrupt the neighbor stream of the third block with a single-cycle pulse
     $display("reset 2: mid neighbor stream");
     target = 0;
     while (target < neighbor_count - 1 && neighbor_block[target] < 2) begin
@@ -759,7 +759,7 @@ module dmvr_tb;
     end
     target = target + 4 < neighbor_count ? target + 4 : neighbor_count - 1;
     wait (neighbor_index >= target);
-    pulse_reset(2, 2, "", 1'b0, block_second_word[1]);
+    pulse_reset(1, 2, "", 1'b0, block_second_word[1]);
     check_restart();
 
     // Interrupt between the two words of the second block, then start with a lone second word
