@@ -34,6 +34,7 @@ model = ["views/fakeram7_128x64.v"]
 # which models a bump array of about 43 x 44.5 um per rail (doc/integration.rst, Power)
 [power]
 mode = "func"
+workload = "test=workload,case=workload"
 sources.VDD = [["M9", 18.36, 22.2], ["M9", 61.56, 22.2], ["M9", 104.76, 22.2], ["M9", 147.96, 22.2], ["M9", 18.36, 66.7], ["M9", 61.56, 66.7], ["M9", 104.76, 66.7], ["M9", 147.96, 66.7], ["M9", 18.36, 111.2], ["M9", 61.56, 111.2], ["M9", 104.76, 111.2], ["M9", 147.96, 111.2], ["M9", 18.36, 155.7], ["M9", 61.56, 155.7], ["M9", 104.76, 155.7], ["M9", 147.96, 155.7], ["M9", 18.36, 200.2], ["M9", 61.56, 200.2], ["M9", 104.76, 200.2], ["M9", 147.96, 200.2]]
 sources.VSS = [["M9", 29.16, 22.2], ["M9", 72.36, 22.2], ["M9", 115.56, 22.2], ["M9", 158.76, 22.2], ["M9", 29.16, 66.7], ["M9", 72.36, 66.7], ["M9", 115.56, 66.7], ["M9", 158.76, 66.7], ["M9", 29.16, 111.2], ["M9", 72.36, 111.2], ["M9", 115.56, 111.2], ["M9", 158.76, 111.2], ["M9", 29.16, 155.7], ["M9", 72.36, 155.7], ["M9", 115.56, 155.7], ["M9", 158.76, 155.7], ["M9", 29.16, 200.2], ["M9", 72.36, 200.2], ["M9", 115.56, 200.2], ["M9", 158.76, 200.2]]
 
