@@ -74,7 +74,7 @@ route-check-clock: $(ROUTE_REPORTS)/6_final.rpt
 	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
 
 # Hand-off views, each corner in a session of its own
-$(VIEW_DIR)/views.sha1: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_slow.spef FORCE
+$(VIEW_DIR)/views.sha1: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_slow.spef $(KIT_LIB_SLOW) $(KIT_LIB_FAST) $(KIT_LIB_TYPICAL) FORCE
 	$(call content_stamp,flow/views.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_slow.spef $(DESIGN_SDC) \
 	  $(KIT_LIB_SLOW) $(KIT_LIB_FAST) $(KIT_LIB_TYPICAL),$(LAYOUT_TOOL) $(DESIGN_TOP))
 
