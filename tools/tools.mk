@@ -24,6 +24,13 @@ WRITE_LAYOUT_NETLIST = sh -c 'NETLIST_DB="$$0" NETLIST_OUT="$$1" $(LAYOUT_TOOL) 
 RUN_SIM = $(SIM_TOOL) sim
 RUN_VERILATE = $(SIM_TOOL) verilate
 
+# Own checks: $(RUN_SIM_CHECK) TOP LOG FILE... +PLUSARG... runs a testbench in four states, with the
+# exit status of the run
+CHECK_THREADS ?= 4
+RUN_SIM_CHECK = sh -c 'top="$$0"; log="$$1"; shift; \
+  $(RUN_SIM) --threads $(CHECK_THREADS) --timescale 1ns/1ps --top "$$top" "$$@" > "$$log" 2>&1'
+SIM_NO_ASSERTIONS = --no-assert
+
 # Equivalence: the job folder must be a real path, with its inputs one folder below
 EQUIV_BUDGET_S ?= 3600
 WRITE_EQUIV_JOB = python3 tools/eqcheck_job.py --threads $(THREAD_COUNT) --budget $(EQUIV_BUDGET_S) \
