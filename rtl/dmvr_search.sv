@@ -91,6 +91,8 @@ module dmvr_search
   logic [4:0]  remaining_q [2];
 
   // Sweep issue
+  logic        issue_q;
+  logic        issue_sum_q;
   logic [5:0]  counter_q;
   logic        part_q;
   logic        sweep_open_q;
@@ -222,8 +224,6 @@ module dmvr_search
   end
 
   // Form the row to issue
-  logic        issue;
-  logic        issue_sum;
   logic [5:0]  part_rows;
   logic        part_last_row;
   logic        first_part;
@@ -233,16 +233,14 @@ module dmvr_search
   logic        round_last;
   logic [5:0]  row [2];
 
-  assign issue = state_q == STATE_SUM || state_q == STATE_SAD;
-  assign issue_sum = state_q == STATE_SUM;
   assign first_part = template_mode_q && !has_top_q;
   assign last_part = template_mode_q && has_left_q;
 
   always_comb begin
     if (template_mode_q && !part_q) begin
-      part_rows = issue_sum ? 6'd6 : 6'd4;
+      part_rows = issue_sum_q ? 6'd6 : 6'd4;
     end else begin
-      part_rows = issue_sum ? rows_q + 6'd2 : rows_q;
+      part_rows = issue_sum_q ? rows_q + 6'd2 : rows_q;
     end
   end
 
@@ -283,16 +281,16 @@ module dmvr_search
     column_base = template_mode_q && part_q ? 6'd6 : column_base_q;
 
     op = '0;
-    op.valid = issue;
-    op.sum = issue_sum;
+    op.valid = issue_q;
+    op.sum = issue_sum_q;
     op.template_mode = template_mode_q;
     op.mean = mean_q;
     op.part = part_q;
     op.merge = merge_q;
     op.width = template_mode_q && part_q ? WIDTH_4 : width_q;
     op.template_column = template_column_q;
-    op.template_row = issue_sum ? 2'(counter_q - 6'd1) : counter_q[1:0];
-    if (issue_sum) begin
+    op.template_row = issue_sum_q ? 2'(counter_q - 6'd1) : counter_q[1:0];
+    if (issue_sum_q) begin
       op.first = counter_q == 6'd0;
       op.last = part_last_row;
       op.early = counter_q < part_rows - 6'd2;
@@ -314,7 +312,7 @@ module dmvr_search
       mirror = !template_mode_q && r == 1;
       center_x = 8'(center_x_q[walk]);
       center_y = 8'(center_y_q[walk]);
-      if (issue_sum) begin
+      if (issue_sum_q) begin
         offset = (mirror ? -center_y : center_y) - 8'sd1;
         row[r] = row_base + 6'(offset) + counter_q;
         op.shift[2 * r] = column_base + 6'(mirror ? -center_x : center_x);
@@ -335,12 +333,12 @@ module dmvr_search
     end
   end
 
-  assign read_enable = issue;
+  assign read_enable = issue_q;
   assign read_bank = bank_q;
   assign read_row0 = row[0];
   assign read_row1 = row[1];
-  assign template_read_enable = issue && template_mode_q && part_q && (!issue_sum || op.middle);
-  assign template_read_row = template_base_q + (issue_sum ? 5'(counter_q - 6'd1) : counter_q[4:0]);
+  assign template_read_enable = issue_q && template_mode_q && part_q && (!issue_sum_q || op.middle);
+  assign template_read_row = template_base_q + (issue_sum_q ? 5'(counter_q - 6'd1) : counter_q[4:0]);
 
   // Carry the row to the macro outputs and the shifters
   always_ff @(posedge clk) begin
@@ -663,10 +661,15 @@ module dmvr_search
     end
   end
 
-  // Sequence the sweeps of each round
+  // Sequence the sweeps of each round. The issue states are also decoded from the
+  // next state into registers, because their decode fans out into the macro addresses.
   always_ff @(posedge clk) begin
+    state_t next_state;
+    next_state = state_q;
     if (reset) begin
       state_q <= STATE_IDLE;
+      issue_q <= 1'b0;
+      issue_sum_q <= 1'b0;
       bank_q <= 1'b0;
       pass3_active_q <= 1'b0;
       record_valid_q <= 1'b0;
@@ -677,7 +680,7 @@ module dmvr_search
             block_q <= entries[bank_q];
             pass_q <= 2'd1;
             subblock_q <= 2'd0;
-            state_q <= STATE_PASS;
+            next_state = STATE_PASS;
           end
         end
 
@@ -686,7 +689,7 @@ module dmvr_search
             counter_q <= '0;
             part_q <= pass_q == 2'd3 && !subblock_top;
             sweep_open_q <= 1'b1;
-            state_q <= pass_mean ? STATE_SUM : STATE_SAD;
+            next_state = pass_mean ? STATE_SUM : STATE_SAD;
           end else begin
             case (pass_q)
               2'd1: pass_q <= 2'd2;
@@ -696,10 +699,10 @@ module dmvr_search
               end
               default: begin
                 if (has_template && !pass3_active_q) begin
-                  state_q <= STATE_TEMPLATE_WAIT;
+                  next_state = STATE_TEMPLATE_WAIT;
                 end else begin
                   record_valid_q <= 1'b1;
-                  state_q <= STATE_RECORD;
+                  next_state = STATE_RECORD;
                 end
               end
             endcase
@@ -710,7 +713,7 @@ module dmvr_search
         STATE_TEMPLATE_WAIT: begin
           if (template_ready) begin
             pass3_active_q <= 1'b1;
-            state_q <= STATE_PASS;
+            next_state = STATE_PASS;
           end
         end
 
@@ -723,7 +726,7 @@ module dmvr_search
             end else begin
               part_q <= first_part;
               gap_q <= 3'd3;
-              state_q <= STATE_GAP;
+              next_state = STATE_GAP;
             end
           end
         end
@@ -732,7 +735,7 @@ module dmvr_search
         STATE_GAP: begin
           gap_q <= gap_q - 3'd1;
           if (gap_q == 3'd0) begin
-            state_q <= STATE_SAD;
+            next_state = STATE_SAD;
           end
         end
 
@@ -753,7 +756,7 @@ module dmvr_search
               part_q <= first_part;
               sweep_open_q <= 1'b1;
               if (round_last) begin
-                state_q <= STATE_WAIT;
+                next_state = STATE_WAIT;
               end
             end
           end
@@ -762,45 +765,45 @@ module dmvr_search
         STATE_WAIT: begin
           if (round_end) begin
             if (continues != 2'b00) begin
-              state_q <= mean_q ? STATE_SUM : STATE_SAD;
+              next_state = mean_q ? STATE_SUM : STATE_SAD;
             end else begin
               fit_walk_q <= 1'b0;
-              state_q <= STATE_FIT_START;
+              next_state = STATE_FIT_START;
             end
           end
         end
 
         STATE_FIT_START: begin
-          state_q <= STATE_FIT_WAIT;
+          next_state = STATE_FIT_WAIT;
         end
 
         STATE_FIT_WAIT: begin
           if (fit_done) begin
             if (template_mode_q && !fit_walk_q) begin
               fit_walk_q <= 1'b1;
-              state_q <= STATE_FIT_START;
+              next_state = STATE_FIT_START;
             end else begin
               case (pass_q)
                 2'd1: begin
                   pass_q <= 2'd2;
-                  state_q <= STATE_PASS;
+                  next_state = STATE_PASS;
                 end
                 2'd2: begin
                   if (last_pass_two) begin
                     record_valid_q <= 1'b1;
-                    state_q <= STATE_RECORD;
+                    next_state = STATE_RECORD;
                   end else if (subblock_q == last_subblock) begin
                     pass_q <= 2'd3;
                     subblock_q <= 2'd0;
-                    state_q <= STATE_PASS;
+                    next_state = STATE_PASS;
                   end else begin
                     subblock_q <= subblock_q + 2'd1;
-                    state_q <= STATE_PASS;
+                    next_state = STATE_PASS;
                   end
                 end
                 default: begin
                   record_valid_q <= 1'b1;
-                  state_q <= STATE_RECORD;
+                  next_state = STATE_RECORD;
                 end
               endcase
             end
@@ -814,21 +817,24 @@ module dmvr_search
               record_valid_q <= 1'b0;
               pass3_active_q <= 1'b0;
               bank_q <= !bank_q;
-              state_q <= STATE_IDLE;
+              next_state = STATE_IDLE;
             end else begin
               subblock_q <= subblock_q + 2'd1;
               if (pass_q == 2'd3 && has_template || pass_q == 2'd2) begin
                 record_valid_q <= 1'b0;
-                state_q <= STATE_PASS;
+                next_state = STATE_PASS;
               end
             end
           end
         end
 
         default: begin
-          state_q <= STATE_IDLE;
+          next_state = STATE_IDLE;
         end
       endcase
+      state_q <= next_state;
+      issue_q <= next_state == STATE_SUM || next_state == STATE_SAD;
+      issue_sum_q <= next_state == STATE_SUM;
     end
   end
 
@@ -922,6 +928,14 @@ module dmvr_search
   endproperty
 
   assert property (search_loop);
+
+  // The registered issue decodes follow the state
+  property issue_decode;
+    @(posedge clk) disable iff (reset)
+      issue_q == (state_q == STATE_SUM || state_q == STATE_SAD) && issue_sum_q == (state_q == STATE_SUM);
+  endproperty
+
+  assert property (issue_decode);
 
   // The center cost of a round always arrives before the round's last cost
   property center_before_round_end;
