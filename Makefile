@@ -19,6 +19,7 @@ include flow/config.mk
 -include tb/bench.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include tests/checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
@@ -96,6 +97,7 @@ early-synth: $(SYNTH_NETLIST)
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/dmvr
+	$(MAKE) --no-print-directory checks
 
 # Continuous integration
 .PHONY: ci

@@ -1,0 +1,89 @@
+# Own checks of the built design
+
+CHECK_DIR ?= build/checks
+CHECK_VIEWS = views/ICGx2_ASAP7_75t_L.v views/fakeram7_64x256.v views/fakeram7_128x64.v
+
+# These judge the files that the flow has built and make none of them, as sign-off does, so that
+# a check never starts a layout run.
+
+# Scan shift through every chain of the routed netlist
+SCAN_DIR ?= build/scan_shift
+SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+SCAN_STITCH_LOG ?= $(LAYOUT_DIR)/3_gpl.log
+SCAN_MARGIN ?= 16
+
+# Scan shift: $(call scan_shift,NETLIST,FOLDER) builds the cell models and the chain table and runs
+# the testbench, with the exit status of the run
+define scan_shift
+mkdir -p $(2) && \
+python3 tests/scan_shift/cell_models.py --netlist $(1) --lib $(KIT_LIB_SLOW) --view $(CHECK_VIEWS) \
+  --out $(2)/cells.v && \
+python3 tests/scan_shift/chain_table.py --stitch-log $(SCAN_STITCH_LOG) --netlist $(1) --chains $(SCAN_CHAINS) \
+  --out $(2)/chains.hex && \
+echo "scan_shift: simulating $(1), log in $(2)/run.log" && \
+{ status=0; $(RUN_SIM_CHECK) scan_shift_tb $(2)/run.log tests/scan_shift/scan_shift_tb.sv $(2)/cells.v \
+  $(CHECK_VIEWS) $(1) +chains=$(2)/chains.hex +margin=$(SCAN_MARGIN) +period_ps=$(SHIFT_PERIOD_PS) || status=$$?; \
+  grep -E '^scan_shift: |FATAL|ERROR' $(2)/run.log || true; \
+  [ $$status -eq 0 ] && grep -q '^scan_shift: PASS$$' $(2)/run.log; }
+endef
+
+.PHONY: scan-shift scan-shift-broken
+scan-shift: $(KIT_LIB_SLOW)
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+
+# Bad input: a copy of the netlist with one flop taken out of its chain must fail
+scan-shift-broken: $(KIT_LIB_SLOW)
+	@mkdir -p $(SCAN_DIR)/broken
+	@python3 tests/scan_shift/break_chain.py $(SCAN_NETLIST) $(SCAN_DIR)/broken/$(notdir $(SCAN_NETLIST))
+	@if ( $(call scan_shift,$(SCAN_DIR)/broken/$(notdir $(SCAN_NETLIST)),$(SCAN_DIR)/broken) ) > $(SCAN_DIR)/broken.log; \
+	 then cat $(SCAN_DIR)/broken.log; echo "scan_shift: FAIL: the broken chain passed"; exit 1; fi
+	@grep -E '^scan_shift: (FAIL  chain|  chain .* behaves)' $(SCAN_DIR)/broken.log
+	@grep -q '^scan_shift: FAIL  chain' $(SCAN_DIR)/broken.log
+	@echo "scan_shift: the broken chain fails, as it must"
+
+# Four-state run of the RTL from X through reset and one case
+XCHECK_DIR ?= build/xcheck
+XCHECK_CASE ?= tests/cases/reset_post
+XCHECK_RTL ?= $(RTL_FILES)
+
+# X check: $(call xcheck,RTL_FILES,FOLDER), with the exit status of the run
+# Assertions are left out because they see the X state before the reset has reached them, which the
+# two-state testbench runs never show. Those runs hold the assertions.
+define xcheck
+mkdir -p $(2) && \
+echo "xcheck: simulating $(words $(1)) RTL files from X, log in $(2)/run.log" && \
+{ status=0; $(RUN_SIM_CHECK) xcheck_tb $(2)/run.log $(SIM_NO_ASSERTIONS) tests/xcheck/xcheck_tb.sv $(CHECK_VIEWS) $(1) \
+  +case=$(XCHECK_CASE) +period_ps=$(CLOCK_PERIOD_PS) || status=$$?; \
+  grep -E '^xcheck: |FATAL|ERROR' $(2)/run.log | head -n 40 || true; \
+  [ $$status -eq 0 ] && grep -q '^xcheck: PASS$$' $(2)/run.log; }
+endef
+
+.PHONY: xcheck xcheck-broken
+xcheck:
+	@$(call xcheck,$(XCHECK_RTL),$(XCHECK_DIR))
+
+# Bad input: the vector output's holding register without its reset must fail
+XCHECK_BROKEN_FILE = rtl/dmvr_vector_out.sv
+XCHECK_BROKEN_EDIT = s/if \(reset\) begin\s+held_valid_q <= 1.b0;\s+end else begin\s+(held_valid_q <= \w+;)\s+end/$$1/
+xcheck-broken:
+	@mkdir -p $(XCHECK_DIR)/broken
+	@perl -0pe '$(XCHECK_BROKEN_EDIT)' $(XCHECK_BROKEN_FILE) > $(XCHECK_DIR)/broken/$(notdir $(XCHECK_BROKEN_FILE))
+	@if cmp -s $(XCHECK_BROKEN_FILE) $(XCHECK_DIR)/broken/$(notdir $(XCHECK_BROKEN_FILE)); then \
+	  echo "xcheck: FAIL: no reset term of held_valid_q found in $(XCHECK_BROKEN_FILE)"; exit 1; fi
+	@echo "xcheck: reset of held_valid_q removed in $(XCHECK_DIR)/broken/$(notdir $(XCHECK_BROKEN_FILE))"
+	@if ( $(call xcheck,$(patsubst $(XCHECK_BROKEN_FILE),$(XCHECK_DIR)/broken/$(notdir $(XCHECK_BROKEN_FILE)),\
+	  $(XCHECK_RTL)),$(XCHECK_DIR)/broken) ) > $(XCHECK_DIR)/broken.log; \
+	 then cat $(XCHECK_DIR)/broken.log; echo "xcheck: FAIL: the copy without a reset passed"; exit 1; fi
+	@grep -E '^xcheck:   edge' $(XCHECK_DIR)/broken.log | head -n 3
+	@echo "xcheck: the copy without a reset fails, as it must"
+
+# Layout targets that sign-off does not measure, and the clock check on the same figures
+.PHONY: check-targets
+check-targets:
+	python3 tests/check_targets.py --self-test --report $(LAYOUT_DIR)/6_report.log \
+	  --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --spec doc/specification.rst --work $(CHECK_DIR)/targets \
+	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
+
+# All own checks
+.PHONY: checks
+checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets layout-check
