@@ -196,13 +196,14 @@ module dmvr_cost
     assign partial[h] = partial_q;
   end
 
-  // Accumulate the rows of a candidate
+  // Accumulate the rows of a candidate. Each partial sum is masked on its own, because
+  // a mask on their total would end that total in a carry chain of its own.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (op_t2_q.valid && !op_t2_q.sum) begin
-        logic [COST_BITS-1:0] row;
-        row = op_t2_q.half_active[h] ? COST_BITS'(partial[h][0]) + COST_BITS'(partial[h][1]) : '0;
-        accumulator_q[h] <= (op_t2_q.first ? '0 : accumulator_q[h]) + row;
+        accumulator_q[h] <= (op_t2_q.first ? '0 : accumulator_q[h])
+                          + (op_t2_q.half_active[h] ? COST_BITS'(partial[h][0]) : '0)
+                          + (op_t2_q.half_active[h] ? COST_BITS'(partial[h][1]) : '0);
       end
     end
   end
