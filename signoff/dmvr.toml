@@ -86,3 +86,16 @@ name = "mv_*"
 modes = ["shift"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
+
+# Search loop one cycle long, which the loop assertion must catch
+[[fault]]
+patch = "tests/faults/search_loop_cycle.patch"
+fails = "bench"
+
+# Scan chain that skips a flop, which the scan shift test must catch
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/scan_shift/break_chain.py build/layout/6_final.v build/layout/6_final.v"
+command = "make scan-shift"
+says = "scan_shift: FAIL  chain"
+needs = ["build/layout/6_final.v", "build/layout/3_gpl.log"]
