@@ -91,9 +91,9 @@ module dmvr_loader
   logic                            vertical_row_end_q;
   logic                            vertical_block_end_q;
 
-  // Row buffer and window row
+  // Row buffer and window row, whose groups are registers of g_row_group
   filtered_t [GROUPS-1:0] row_buffer_q;
-  beat_t [GROUPS-1:0]     window_row_q;
+  beat_t [GROUPS-1:0]     window_row;
   logic [5:0]             write_row_q;
   logic                   write_ref_q;
   logic                   write_bank_q;
@@ -321,9 +321,13 @@ module dmvr_loader
       .gated_clk   (row_group_clk[g])
     );
 
+    beat_t window_row_q;
+
     always_ff @(posedge row_group_clk[g]) begin
-      window_row_q[g] <= window_next;
+      window_row_q <= window_next;
     end
+
+    assign window_row[g] = window_row_q;
   end
 
   // Write the row once its last group is in
@@ -342,7 +346,7 @@ module dmvr_loader
   assign write_bank = write_bank_q;
   assign write_ref = write_ref_q;
   assign write_row = write_row_q;
-  assign write_data = window_row_q;
+  assign write_data = window_row;
 
   // Mark the bank full after the last row and free it when its block is done
   always_ff @(posedge clk) begin
