@@ -99,3 +99,15 @@ build = "python3 tests/scan_shift/break_chain.py build/layout/6_final.v build/la
 command = "make scan-shift"
 says = "scan_shift: FAIL  chain"
 needs = ["build/layout/6_final.v", "build/layout/3_gpl.log"]
+
+# Reserved record bits
+[[allow]]
+what = "constant_output"
+names = ["mv_data[0]", "mv_data[1]"]
+reason = "bits 1:0 of every record are reserved and always zero (interface, Records)"
+
+# Reserved command bits
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]"]
+reason = "bits 39:36 of a first command word are reserved and ignored (interface, Command words); the other reserved bits share registers with fields of other word types"

@@ -1,0 +1,100 @@
+Integration notes
+=================
+
+These notes are for the owners of the inter-prediction block and of the decoder top, who place eight copies of ``dmvr``, two per decode pipe. The ports and their behaviour are in the interface document (``doc/interface.rst``); this page covers what you need to place, connect, time and power the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``dmvr.gds``
+     - The final database streamed with the kit's cells; the nine SRAM macros are black boxes
+   * - Abstract
+     - ``dmvr.lef``
+     - Abstract of the final database
+   * - Timing models
+     - ``dmvr_slow.lib``, ``dmvr_fast.lib``, ``dmvr_typical.lib``
+     - One session per corner, from the SDC without driving cells
+   * - Netlist
+     - ``dmvr.v``
+     - Final netlist, without fill and tap cells
+   * - Parasitics
+     - ``dmvr_slow.spef``, ``dmvr_fast.spef``
+     - Extracted from the final database
+   * - Constraints
+     - ``dmvr.sdc``
+     - ``constraints/dmvr.sdc``, both modes
+   * - Pin order
+     - ``dmvr_pins.csv``
+     - Written from the final database: name, layer, edge, position from north to south
+
+Pin order
+---------
+
+Every signal pin is on the west edge. From north to south the groups are ``mv_*``, ``cmd_*``, ``clk``, ``rst_n``, ``ref_*``, ``nbr_*``, ``scan_*``, which is the inter-prediction block's order for its east edge. Within a group the bits run in ascending order from north to south, and the pins alternate between M4 and M6 at an even pitch over the core's height. ``dmvr_pins.csv`` gives the exact positions.
+
+Timing
+------
+
+The block is timed at 943 ps in functional mode and at 10 ns in scan shift mode, at SS (0.63 V, 100 C) and FF with 5% on-chip variation. The port budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the block
+     - What is left for you
+   * - ``ref_*``, ``nbr_*`` inputs
+     - 380 ps input delay
+     - 380 ps from your launch to the pin, ready outputs included
+   * - ``cmd_*``
+     - 470 ps
+     - 470 ps
+   * - ``mv_*``
+     - 380 ps output delay
+     - 943 - 380 ps inside the block, 380 ps for you, ``mv_ready`` included
+   * - ``rst_n``
+     - 470 ps, as the command port
+     - 470 ps
+
+Every input is registered at the edge and every output, ready outputs included, comes straight from a register. Each port is driven by a BUFx2 and loaded with 5 fF in the block's timing, so drive each input at least as strongly.
+
+The clock enters at ``clk`` in the middle of the west edge. The block's registers are reached after the insertion delay that the timing models state; the SRAM macros are clocked about 50 ps earlier. Balance the block's clock pin against your own registers using the Liberty models, each of which was written with one corner loaded.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous and active low. Hold it low for at least one cycle, and reset the upstream block's command and sample streams with it, as the interface document describes (Reset). The block has no asynchronous input and no crossing in functional mode.
+
+For test, ``scan_en`` high selects shift mode, in which the 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. Every flop is a scan flop, and the clock gates pass the clock while ``scan_en`` is high. Chains invert where the kit's scan flop has only an inverting output; a shift simulation of every chain on the final netlist is part of ``make checks``.
+
+Power
+-----
+
+The block has one supply, VDD, and ground, VSS. Its own grid ends in an M8 and M9 mesh of 1.6 um straps at a pitch of 21.6 um, which your grid must meet. The static drop check feeds each rail at these points, which model a bump array of about 43 x 44.5 um per rail over the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - x (um)
+     - y (um)
+   * - VDD
+     - M9
+     - 18.36, 61.56, 104.76, 147.96
+     - 22.2, 66.7, 111.2, 155.7, 200.2
+   * - VSS
+     - M9
+     - 29.16, 72.36, 115.56, 158.76
+     - 22.2, 66.7, 111.2, 155.7, 200.2
+
+Connect at least at these points. The block's share of the static drop is 3% of the supply per rail; the drop of your own grid adds to it, so your budget must leave room for it. The check adds 2.5 mW for each window macro and 1.2 mW for the template macro to the macros' own Liberty power. Both figures are estimates, as is any drop figure that rests on them.
