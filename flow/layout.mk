@@ -6,8 +6,10 @@ PLACE_DENSITY ?= 0.60
 export LAYOUT_DIR LAYOUT_NETLIST PLACE_DENSITY
 CLEAN_DIRS += $(LAYOUT_DIR)
 
-# Pictures are drawn from the DEF in a separate session, since the stage databases are the router's own format.
+# Pictures are drawn from the DEF in a separate session, since the stage databases are the router's own
+# format, and kept small in 16 colors.
 RUN_LAYOUT_PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+SHRINK_PICTURE ?= convert "$$0" -colors 16 "PNG8:$$1"
 
 LAYOUT_KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(KIT_DIR)/openRoad/make_tracks.tcl
 LAYOUT_TIMING_FILES = $(DESIGN_SDC) $(KIT_LIB_SLOW) $(KIT_RC)
@@ -81,8 +83,9 @@ $(LAYOUT_DIR)/4_dpl_report.log: $(LAYOUT_DIR)/4_dpl_report.sha1
 
 # Picture of the placement
 $(LAYOUT_DIR)/4_dpl.png: $(LAYOUT_DIR)/4_dpl.def flow/picture.tcl
-	@PICTURE_DEF=$< PICTURE_PNG=$@ $(RUN_LAYOUT_PICTURE) flow/picture.tcl > $(LAYOUT_DIR)/4_dpl_picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/4_dpl_picture.log; exit 1; }
+	@PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/4_dpl_full.png $(RUN_LAYOUT_PICTURE) flow/picture.tcl \
+	  > $(LAYOUT_DIR)/4_dpl_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/4_dpl_picture.log; exit 1; }
+	@sh -c '$(SHRINK_PICTURE)' $(LAYOUT_DIR)/4_dpl_full.png $@
 	@echo "layout: picture $@"
 
 .PHONY: layout layout-floorplan layout-pins layout-pdn layout-scan-swap layout-global-place layout-scan-stitch \

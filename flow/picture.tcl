@@ -7,10 +7,14 @@ foreach lef [concat $::env(KIT_CELL_LEF) $::env(KIT_MACRO_LEF)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw macros, pins, cells and keep-outs without the supply wiring or the taps
-save_image -width 900 \
+# Draw macros, pins, cells and keep-outs, without the supply, the taps and the cells' own shapes
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
-  -display_option [list "Misc/Scale bar" true] \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {Misc/Instances/Pins false} \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
   $::env(PICTURE_PNG)
