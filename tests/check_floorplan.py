@@ -326,25 +326,26 @@ def trace_chains(design, report, chains):
     missing = flops - on_chain
     report(f"flops on no chain: {len(missing)}", not missing, f"such as {sorted(missing)[:2]}")
 
-    # every scan enable and clock-gate test enable hangs on scan_en, through buffers at most
+    # every scan enable and clock-gate test enable hangs on scan_en, through buffers and inverter pairs
     enabled = set()
-    pending = [port_nets.get("scan_en")]
+    inverted = set()
+    pending = [(port_nets.get("scan_en"), False)]
     seen = set()
     while pending:
-        net = pending.pop()
-        if net is None or net in seen:
+        net, odd = pending.pop()
+        if net is None or (net, odd) in seen:
             continue
-        seen.add(net)
+        seen.add((net, odd))
         for inst, pin in sinks.get(net, []):
             master = design["components"].get(inst, {}).get("master", "")
             if pin == "SE":
-                enabled.add(inst)
-            elif master.startswith("BUF") or master.startswith("HB"):
-                pending.append(drivers.get((inst, "Y")))
+                (inverted if odd else enabled).add(inst)
+            elif PASS_THROUGH.match(master):
+                pending.append((drivers.get((inst, "Y")), odd != master.startswith("INV")))
     gates = {name for name, c in design["components"].items() if c["master"].startswith("ICG")}
     loose = (flops | gates) - enabled
     report(f"scan enables on scan_en: {len(enabled & flops)} flops, {len(enabled & gates)} clock gates", not loose,
-           f"{len(loose)} not, such as {sorted(loose)[:2]}")
+           f"{len(loose)} not, {len(inverted)} of them inverted, such as {sorted(loose)[:2]}")
 
 
 def check_layers(design, settings, report):
