@@ -18,7 +18,7 @@ LAYOUT_TIMING_FILES = $(DESIGN_SDC) $(KIT_LIB_SLOW) $(KIT_RC)
 define layout_stage
 @echo "layout: $(2), log in $(LAYOUT_DIR)/$(2).log"
 @$(RUN_LAYOUT_STAGE) $(1) $(LAYOUT_DIR)/$(2).log
-@grep -h -E '^(floorplan|pins|scan_swap|scan_stitch|report): ' $(LAYOUT_DIR)/$(2).log || true
+@grep -h -E '^(floorplan|pins|scan_swap|scan_stitch|report): |GRT-9041' $(LAYOUT_DIR)/$(2).log || true
 endef
 
 # Floorplan: die, rows, macros, keep-outs and taps
@@ -100,9 +100,14 @@ layout-detail-place: $(LAYOUT_DIR)/4_dpl.odb
 layout-report: $(LAYOUT_DIR)/4_dpl_report.log
 layout-picture: $(LAYOUT_DIR)/4_dpl.png
 
-# Floorplan and scan targets, held against the placed DEF
-layout-check: $(LAYOUT_DIR)/4_dpl.def
-	python3 tests/check_floorplan.py --self-test --def $< --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --config flow/config.mk \
-	  --layout-make flow/layout.mk --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF)
+# Floorplan and scan targets, held against the placed DEF. The check judges what is built and starts
+# no stage, as the other checks do.
+CHECK_FLOORPLAN = python3 tests/check_floorplan.py --self-test --def $(LAYOUT_DIR)/4_dpl.def \
+  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --config flow/config.mk --layout-make flow/layout.mk \
+  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF)
 
-layout: layout-report layout-picture layout-check
+layout-check:
+	$(CHECK_FLOORPLAN)
+
+layout: layout-report layout-picture
+	$(CHECK_FLOORPLAN)

@@ -10,7 +10,7 @@ source $::env(KIT_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-# Time the slow corner on placement estimates
+# Time the slow corner on placement estimates, with the derates of the SDC
 estimate_parasitics -placement
 puts [format "report: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps before the clock tree" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \

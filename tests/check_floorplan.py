@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import os
 import re
 import sys
 
@@ -418,6 +419,12 @@ def main():
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.placed} and {args.floorplan_def}")
+    missing = [path for path in [args.placed, args.floorplan_def, args.config, args.layout_make] + args.lef
+               if not os.path.isfile(path)]
+    if missing:
+        print(f"check_floorplan: FAIL  missing {', '.join(missing)}")
+        print("0 passed, 1 failed")
+        return 1
     settings = read_settings([args.config, args.layout_make])
     sizes = read_lef_sizes(args.lef)
     placed = read_def(args.placed)
