@@ -22,7 +22,7 @@ PIN_GROUPS = [r"mv_", r"cmd_", r"clk$", r"rst_n$", r"ref_", r"nbr_", r"scan_"]
 SUPPLY_LAYERS = {"M8", "M9"}
 WINDOW_ORIENTS = {("a", "lo"): "FN", ("b", "lo"): "S", ("a", "hi"): "N", ("b", "hi"): "FS"}
 TEMPLATE_ORIENT = "FN"
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def read_settings(paths):
@@ -342,7 +342,7 @@ def trace_chains(design, report, chains):
             if pin == "SE":
                 (inverted if odd else enabled).add(inst)
             elif PASS_THROUGH.match(master):
-                pending.append((drivers.get((inst, "Y")), odd != master.startswith("INV")))
+                pending.append((drivers.get((inst, "Y")), odd != master.startswith(("INV", "CKINV"))))
     gates = {name for name, c in design["components"].items() if c["master"].startswith("ICG")}
     loose = (flops | gates) - enabled
     report(f"scan enables on scan_en: {len(enabled & flops)} flops, {len(enabled & gates)} clock gates", not loose,
