@@ -10,6 +10,9 @@ source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Buffer every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair slew and load, scan_en included, which is held by case analysis in the functional mode
 estimate_parasitics -placement
 repair_design -case_ports
