@@ -161,6 +161,19 @@ module dmvr_search
     return direction == DIRECTION_UP ? -3'sd1 : (direction == DIRECTION_DOWN ? 3'sd1 : 3'sd0);
   endfunction
 
+  // Step a row or column by -1, 0 or +1, the other way on a mirrored L1 row. Both
+  // neighbors are formed before the step is known.
+  function automatic logic [5:0] stepped(logic [5:0] position, logic signed [2:0] step, logic mirror);
+    logic [5:0] lower;
+    logic [5:0] upper;
+    lower = position - 6'd1;
+    upper = position + 6'd1;
+    if (step == 3'sd0) begin
+      return position;
+    end
+    return (step < 3'sd0) != mirror ? lower : upper;
+  endfunction
+
   function automatic logic [2:0] opposite(logic [2:0] direction);
     case (direction)
       DIRECTION_LEFT: return DIRECTION_RIGHT;
@@ -267,14 +280,18 @@ module dmvr_search
     logic       mirror;
     logic signed [7:0] center_x;
     logic signed [7:0] center_y;
-    logic signed [7:0] offset;
+    logic [5:0] row_center;
+    logic [5:0] column_sum;
+    logic [5:0] column_center;
     logic [2:0] row_direction;
     logic [2:0] column_direction;
     walk = 1'b0;
     mirror = 1'b0;
     center_x = '0;
     center_y = '0;
-    offset = '0;
+    row_center = '0;
+    column_sum = '0;
+    column_center = '0;
     row_direction = '0;
     column_direction = '0;
     row_base = template_mode_q && !part_q ? 6'd6 : row_base_q;
@@ -306,28 +323,31 @@ module dmvr_search
       op.direction1 = direction[1];
     end
 
-    // Rows and column offsets of each reference; a bilateral L1 row mirrors the candidate
+    // Rows and column offsets of each reference; a bilateral L1 row mirrors the candidate.
+    // The center's row and column come from registers alone, and the candidate's step
+    // only selects among them and their neighbors, because the step waits for the pick.
     for (int r = 0; r < 2; r++) begin
       walk = template_mode_q && r == 1;
       mirror = !template_mode_q && r == 1;
       center_x = 8'(center_x_q[walk]);
       center_y = 8'(center_y_q[walk]);
+      row_center = row_base + 6'(mirror ? -center_y : center_y) + counter_q;
+      column_sum = column_base + 6'(mirror ? -center_x : center_x);
+      column_center = column_sum + 6'd1;
       if (issue_sum_q) begin
-        offset = (mirror ? -center_y : center_y) - 8'sd1;
-        row[r] = row_base + 6'(offset) + counter_q;
-        op.shift[2 * r] = column_base + 6'(mirror ? -center_x : center_x);
-        op.shift[2 * r + 1] = op.shift[2 * r] + 6'd17;
+        row[r] = row_center - 6'd1;
+        op.shift[2 * r] = column_sum;
+        op.shift[2 * r + 1] = column_sum + 6'd17;
       end else begin
         row_direction = template_mode_q ? direction[r] : direction[0];
-        offset = center_y + 8'(step_y(row_direction));
-        row[r] = row_base + 6'(mirror ? -offset : offset) + counter_q;
+        row[r] = stepped(row_center, step_y(row_direction), mirror);
         for (int h = 0; h < 2; h++) begin
           column_direction = template_mode_q ? direction[r] : direction[h];
-          offset = center_x + 8'(step_x(column_direction));
-          op.shift[2 * r + h] = column_base + 6'(mirror ? -offset : offset) + 6'd1;
+          op.shift[2 * r + h] = stepped(column_center, step_x(column_direction), mirror);
         end
         if (merge_q) begin
-          op.shift[2 * r + 1] = op.shift[2 * r] + 6'd16;
+          column_direction = template_mode_q ? direction[r] : direction[0];
+          op.shift[2 * r + 1] = stepped(column_center + 6'd16, step_x(column_direction), mirror);
         end
       end
     end
