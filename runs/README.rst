@@ -26,5 +26,35 @@ Each run of the flow on the full design has a record in this folder, named after
      - not routed
      - 7,006
      - 12,483
+   * - `place-1 <place-1.rst>`_
+     - stand-in
+     - Detailed placement
+     - -37.2
+     - not recorded
+     - not timed
+     - 0.0996 (placer)
+     - not routed
+     - not recorded
+     - 12,810
+   * - `place-2 <place-2.rst>`_
+     - 3312ee4
+     - Detailed placement
+     - +22.4
+     - 0
+     - -7.3 (ideal clocks)
+     - 0 (global route)
+     - not routed
+     - 8,186
+     - 12,810
+   * - `signoff-1 <signoff-1.rst>`_
+     - dc140b5
+     - Sign-off, whole run
+     - +36.1
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 415 (M6.W.2, V7.M7.EN.1 on 83 of 414 windows)
+     - 8,716
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
