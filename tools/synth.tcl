@@ -37,6 +37,10 @@ if {[llength $clock_gates]} {
 }
 puts "synth: [llength $clock_gates] clock gates kept"
 
+# Aim at 95% of the period. Synthesis times without the 5% derate of sign-off, and the frozen design
+# must keep about 25 ps for the late kit's wire capacitance.
+set_layout_estimate -figures {aim 0.95}
+
 # Build
 puts "synth: building"
 synthesize -stages $out_dir/stages
