@@ -126,7 +126,7 @@ Units
      - Template macro, neighbor write path, top-template register buffer, left-template stream
    * - Vector output
      - ``dmvr_vector_out``
-     - Record formatting and the output skid register
+     - A holding register for the record as it arrives, the vector sums and the output register
    * - Top
      - ``dmvr``
      - Reset tree, clock gates (``dmvr_clock_gate``), scan ports
