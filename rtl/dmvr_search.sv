@@ -943,15 +943,16 @@ module dmvr_search
   assign loop_start = state_q == STATE_WAIT && round_end && continues != 2'b00;
 
   property search_loop;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       $past(loop_start, 3) |-> op_r_q.valid;
   endproperty
 
   assert property (search_loop);
 
-  // The registered issue decodes follow the state
+  // The registered issue decodes follow the state. The assertions wait while reset is unknown too,
+  // because the unit's state is unknown until its first reset edge in four-state simulation.
   property issue_decode;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       issue_q == (state_q == STATE_SUM || state_q == STATE_SAD) && issue_sum_q == (state_q == STATE_SUM);
   endproperty
 
@@ -959,7 +960,7 @@ module dmvr_search
 
   // The center cost of a round always arrives before the round's last cost
   property center_before_round_end;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       round_end |-> !(cost_op.half_active[0] && cost_op.direction0 == DIRECTION_CENTER)
                  && !(cost_op.half_active[1] && cost_op.direction1 == DIRECTION_CENTER);
   endproperty

@@ -337,7 +337,7 @@ module dmvr_template
 
   // A beat never replaces a held one before its last word is written
   property held_beat_written;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       accept && held_busy_q |-> write_now && held_word_q == 2'd3;
   endproperty
 
@@ -345,7 +345,7 @@ module dmvr_template
 
   // Pass-3 reads follow a cycle in which pass3_active was already high
   property reads_announced;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       read_enable |-> $past(pass3_active);
   endproperty
 
