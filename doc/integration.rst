@@ -25,7 +25,7 @@ Hand-off views
      - One session per corner, from the SDC without driving cells
    * - Netlist
      - ``dmvr.v``
-     - Final netlist, without fill and tap cells
+     - Final netlist, with the tap cells and without fill
    * - Parasitics
      - ``dmvr_slow.spef``, ``dmvr_fast.spef``
      - Extracted from the final database
