@@ -49,6 +49,14 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set sites [expr {round(sqrt($core_target / $aspect) / $site_width)}]
 set rows [expr {round($sites * $site_width * $aspect / $row_height)}]
 
+# Keep the outline frozen at RTL freeze, which the 52% rule gave for the frozen netlist
+if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
+  puts [format "floorplan: the 52%% rule gives %d rows of %d sites; the frozen outline is %d rows of %d sites" \
+    $rows $sites $::env(CORE_ROWS) $::env(CORE_SITES)]
+  set sites $::env(CORE_SITES)
+  set rows $::env(CORE_ROWS)
+}
+
 # Keep a margin of eight rows, which is also a whole number of sites and M4 tracks
 set margin [expr {8 * $row_height}]
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $margin

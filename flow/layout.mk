@@ -24,7 +24,7 @@ endef
 # Floorplan: die, rows, macros, keep-outs and taps
 $(LAYOUT_DIR)/1_floorplan.sha1: $(LAYOUT_NETLIST) FORCE
 	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_KIT_FILES),\
-	  $(DESIGN_TOP) $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO))
+	  $(DESIGN_TOP) $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_SITES) $(CORE_ROWS))
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_DIR)/1_floorplan.sha1
 	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
