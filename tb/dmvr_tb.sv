@@ -741,6 +741,20 @@ module dmvr_tb;
     end
   endtask
 
+  // Run the case with prompt neighbors, then again with late neighbors and held records
+  task automatic run_avail();
+    $display("prompt neighbors");
+    wait_for_completion();
+
+    // Blocks without a template sit between template blocks here, so their neighbors follow the command late
+    $display("neighbors %0d cycles after the previous block's last record, records back-pressured", LATE_NEIGHBOR_DELAY);
+    bench_done = 1'b0;
+    pulse_reset(4, 0, case_name, 1'b0, COMMAND_DEPTH);
+    late_neighbors = 1'b1;
+    output_stalls = 1'b1;
+    wait_for_completion();
+  endtask
+
   // Interrupt reset_pre traffic with rst_n and finish with reset_post
   task automatic run_reset();
     int target;
@@ -873,6 +887,8 @@ module dmvr_tb;
       run_reset();
     end else if (test_name == "late_neighbors") begin
       run_late_neighbors();
+    end else if (test_name == "avail") begin
+      run_avail();
     end else begin
       wait_for_completion();
     end
