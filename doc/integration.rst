@@ -79,7 +79,7 @@ For test, ``scan_en`` high selects shift mode, in which the 16 chains run from `
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS. Its own grid ends in an M8 and M9 mesh of 1.6 um straps at a pitch of 21.6 um, which your grid must meet. The static drop check feeds each rail at these points, which model a bump array of about 43 x 44.5 um per rail over the block:
+The block has one supply, VDD, and ground, VSS. Its own grid ends in an M8 and M9 mesh of 1.6 um straps, M8 east-west at a pitch of 10.8 um and M9 north-south at 21.6 um, which your grid must meet on M9. The static drop check feeds each rail at these points, which model a bump array of about 43 x 44.5 um per rail over the block:
 
 .. list-table::
    :header-rows: 1

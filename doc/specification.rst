@@ -258,7 +258,7 @@ The pins follow the inter-prediction block's east edge, north to south: ``mv_*``
 Power
 -----
 
-The cells are LVT, with SLVT on the paths that need it, at most 28% of cells. The grid has M1 and M2 rails, M5 straps over the rows and over the macros to reach their M4 supply pins, and an M8 and M9 mesh that the decoder top feeds. Signals stay on M1 to M7. The static drop is at most 3% per rail at the workload's power, with 2.5 mW for each window macro and 1.2 mW for the template macro added to the power that the macros' Liberty gives (about 2.9 mW for a macro clocked every cycle). Both additions are estimates. The drop is computed from feed points that model the top's connections over the block, and the integration notes state them.
+The cells are LVT, with SLVT on the paths that need it, at most 28% of cells. The grid has M1 and M2 rails, M5 straps over the rows and over the macros to reach their M4 supply pins, narrow M6 and M7 straps at a 10.8 um pitch, and an M8 and M9 mesh that the decoder top feeds. M8 runs at 10.8 um, half the M9 pitch, so that no M5 strap is more than 5.4 um from an M8 strap, and each via stack steps up one layer at a time. A single stack from M5 to M8 would need M6 and M7 landing pads that break the M6 width and V7 enclosure rules. Signals stay on M1 to M7. The static drop is at most 3% per rail at the workload's power, with 2.5 mW for each window macro and 1.2 mW for the template macro added to the power that the macros' Liberty gives (about 2.9 mW for a macro clocked every cycle). Both additions are estimates. The drop is computed from feed points that model the top's connections over the block, and the integration notes state them.
 
 Late kit release
 ----------------
