@@ -96,7 +96,7 @@ early: $(LAYOUT_PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
 
-signoff:
+signoff: route
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/dmvr
 	$(MAKE) --no-print-directory checks
 
