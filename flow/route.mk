@@ -95,3 +95,13 @@ route-gds: $(LAYOUT_DIR)/6_final.gds
 route-report: $(ROUTE_REPORTS)/6_final.rpt
 route-views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
 route: route-gds route-report route-views route-check-clock
+
+# Picture of the routed layout
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+	@PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/6_final_full.png $(RUN_LAYOUT_PICTURE) flow/picture.tcl \
+	  > $(LAYOUT_DIR)/6_final_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/6_final_picture.log; exit 1; }
+	@sh -c '$(SHRINK_PICTURE)' $(LAYOUT_DIR)/6_final_full.png $@
+	@echo "layout: picture $@"
+
+.PHONY: route-picture
+route-picture: $(LAYOUT_DIR)/6_final.png

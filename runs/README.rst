@@ -56,5 +56,35 @@ Each run of the flow on the full design has a record in this folder, named after
      - 415 (M6.W.2, V7.M7.EN.1 on 83 of 414 windows)
      - 8,716
      - 12,810
+   * - `pdn-1 <pdn-1.rst>`_
+     - 2473f7d
+     - Static drop only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (drc alone)
+     - 8,715
+     - 12,810
+   * - `signoff-2 <signoff-2.rst>`_
+     - 2473f7d (f786938)
+     - Sign-off, whole run, PASS
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
+   * - `eco-1 <eco-1.rst>`_
+     - 2473f7d (f786938), late kit
+     - ECO sign-off, 28 passed, frozen and record failed
+     - +78.4
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 8,715
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
