@@ -21,6 +21,7 @@ include flow/config.mk
 -include flow/route.mk
 -include tests/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
@@ -96,9 +97,10 @@ early: $(LAYOUT_PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
 
-signoff: route
+signoff: route eco-gds eco-report
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/dmvr
-	$(MAKE) --no-print-directory checks
+	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
+	$(MAKE) --no-print-directory checks eco-check
 
 # Continuous integration
 .PHONY: ci
