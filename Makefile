@@ -20,8 +20,8 @@ include flow/config.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include tests/checks.mk
--include flow/handoff.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES

@@ -6,7 +6,7 @@ These notes are for the owners of the inter-prediction block and of the decoder 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``. Every view comes from the database after the late kit ECO and is timed with the late kit's Liberty and extraction rules, in which the xp33 drives, the half adder and the inverting majority are removed and M2 to M7 carry 10% more capacitance. The ECO changed no cell, so the layout is the signed one.
 
 .. list-table::
    :header-rows: 1
@@ -16,25 +16,25 @@ Hand-off views
      - Made by
    * - Layout
      - ``dmvr.gds``
-     - The final database streamed with the kit's cells; the nine SRAM macros are black boxes
+     - The ECO'd database streamed with the kit's cells; the nine SRAM macros are black boxes
    * - Abstract
      - ``dmvr.lef``
-     - Abstract of the final database
+     - Abstract of the ECO'd database
    * - Timing models
      - ``dmvr_slow.lib``, ``dmvr_fast.lib``, ``dmvr_typical.lib``
-     - One session per corner, from the SDC without driving cells
+     - One session per corner with that corner's late kit Liberty alone, from the SDC without driving cells
    * - Netlist
      - ``dmvr.v``
-     - Final netlist, with the tap cells and without fill
+     - The ECO'd netlist, with the tap cells and without fill
    * - Parasitics
      - ``dmvr_slow.spef``, ``dmvr_fast.spef``
-     - Extracted from the final database
+     - Extracted from the ECO'd database with the late kit's extraction rules
    * - Constraints
      - ``dmvr.sdc``
      - ``constraints/dmvr.sdc``, both modes
    * - Pin order
      - ``dmvr_pins.csv``
-     - Written from the final database: name, layer, edge, position from north to south
+     - Written from the ECO'd database: name, layer, edge, position from north to south
 
 Pin order
 ---------

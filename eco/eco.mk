@@ -70,6 +70,23 @@ $(ECO_FINAL_DIR)/reports/6_final.rpt: $(ECO_DIR)/7_eco_report.sha1 $(ECO_FINAL_D
 	@$(ECO_KIT_ENV) LAYOUT_DIR=$(ECO_FINAL_DIR) $(RUN_LAYOUT_STAGE) flow/report_final.tcl $(ECO_DIR)/7_eco_report.log
 	@grep -h '^report: ' $(ECO_DIR)/7_eco_report.log
 
+# Hand-off views of the ECO'd database at the late kit, each corner in a session of its own
+ECO_VIEW_DIR = $(ECO_FINAL_DIR)/views
+
+$(ECO_DIR)/7_eco_views.sha1: $(ECO_FILES) FORCE
+	$(call content_stamp,flow/views.tcl $(ECO_FILES) $(DESIGN_SDC) $(LATE_KIT_FILES) $(kit_macro_libs),\
+	  $(LAYOUT_TOOL) $(DESIGN_TOP))
+
+$(ECO_VIEW_DIR)/$(DESIGN_TOP).lef: $(ECO_DIR)/7_eco_views.sha1 $(ECO_FINAL_DIR)/links
+	@echo "eco: abstract, log in $(ECO_DIR)/7_eco_views_lef.log"
+	@VIEW_CORNER=lef LAYOUT_DIR=$(ECO_FINAL_DIR) $(RUN_LAYOUT_STAGE) flow/views.tcl $(ECO_DIR)/7_eco_views_lef.log
+
+$(ECO_VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(ECO_DIR)/7_eco_views.sha1 $(ECO_FINAL_DIR)/links
+	@echo "eco: $* timing model, log in $(ECO_DIR)/7_eco_views_$*.log"
+	@VIEW_CORNER=$* $(ECO_KIT_ENV) LAYOUT_DIR=$(ECO_FINAL_DIR) $(RUN_LAYOUT_STAGE) flow/views.tcl $(ECO_DIR)/7_eco_views_$*.log
+
+ECO_VIEWS = $(ECO_VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
 # Banned cells before and after, and the clock tree against the specification
 # The check judges what is built and starts no stage, as the other checks do.
 eco-check:
@@ -80,8 +97,9 @@ eco-check:
 eco-signoff:
 	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
 
-.PHONY: late-kit eco eco-gds eco-report eco-check eco-signoff
+.PHONY: late-kit eco eco-gds eco-report eco-views eco-check eco-signoff
 late-kit: $(LATE_KIT_FILES)
 eco: $(ECO_FILES)
 eco-gds: $(ECO_DIR)/7_eco.gds
 eco-report: $(ECO_FINAL_DIR)/reports/6_final.rpt
+eco-views: $(ECO_VIEWS)
