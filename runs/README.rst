@@ -86,5 +86,17 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0
      - 8,715
      - 12,810
+   * - `eco-2 <eco-2.rst>`_
+     - 2473f7d (48d21ef), late kit
+     - ECO sign-off, recorded, 28 passed, frozen open
+     - +78.4
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
+
+`mutants-1 <mutants-1.rst>`_ is not a flow run: it traces the two mutants that survive the testbench.
