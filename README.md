@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The frozen design is **signed off**: the whole run `signoff-2` on commit f786938 ended in SIGNOFF PASS, and `make checks` passed on the same build. The late kit ECO is **not signed off**: its run passed 28 checks, and its `frozen` check stops on a layout that the ECO left unchanged (see Open items). The figures below come from commit f786938 unless the row names another run.
+The frozen design is **signed off**: the whole run `signoff-2` on commit f786938 ended in SIGNOFF PASS, and `make checks` passed on the same build. The late kit ECO is **not signed off**: its recorded run `eco-2` (a fresh build of commit 48d21ef, same RTL, constraints and flow) passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below come from commit f786938 unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,9 +22,11 @@ The frozen design is **signed off**: the whole run `signoff-2` on commit f786938
 | Signal layers M1 to M7, pins on M4 and M6, supply on M8 and M9 | as specified | routing and floorplan checks passed | signoff-2, `make checks` |
 | DRC (no class beyond a stock block's) | none | passed (83 of 414 windows) | signoff-2 |
 | LVS | clean | passed | signoff-2 |
-| Late kit: banned instances | 0 | 0 | eco-1 |
-| Late kit: setup and hold at +10% capacitance | >= 0 | +78.4 ps and +12.1 ps | eco-1 |
-| Late kit: instances changed, added, removed | counted | 0, 0, 0 | eco-1 |
+| Late kit: banned instances | 0 | 0 before and after | eco-2, `make eco-check` |
+| Late kit: setup and hold at +10% capacitance | >= 0 | +78.4 ps and +12.1 ps | eco-2 |
+| Late kit: static IR drop | <= 3% | 2.03% (estimate: typical-only macro power) | eco-2 |
+| Late kit: outline, pins, macro placement | unchanged | unchanged (the ECO's DEF equals the signed one) | eco-2 |
+| Late kit: instances changed, added, removed | counted | 0, 0, 0 | eco-2 |
 
 Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus the specification's figures, signoff-2).
 
@@ -34,10 +36,11 @@ Closed: the specification and interface (`doc/`), the reference model and cases 
 
 Open, each listed in `signoff/pending` where it has a key:
 
-- The ECO's sign-off stops at its `frozen` check, because the ECO changed nothing and its layout is the signed one. This is listed as a fault of the command, and `make eco-check` stands in. The ECO run is not yet recorded in `runs/signoff.csv`.
-- Two mutants survive the testbench (an inverted y-axis fit result and a template beat count that never reads zero). No run yet tells them apart.
-- Routing does not repeat exactly between two builds of the same commit (clock skew 23.6 and 24.4 ps), although every stage up to the clock tree does.
-- `COLUMNS` is built for 32 lanes only; the specification's range of 16 to 32 is not built at 16.
+- The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`), and `make eco-check` (banned cells before and after with its self-test, clock tree against the specification) stands in (`runs/eco-2.rst`).
+- Two mutants survive the testbench: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 109 (a template beat count of zero never read as zero, in the logic of `u_template.full_q`). Reading the mutated netlist and the RTL shows that neither can change an output, so no test can catch them; the command could not prove this in its time, and the reasoning is not a proof (`runs/mutants-1.rst`). The mutant check itself passes (29 of 30 and 19 of 20).
+- Routing does not always repeat between builds: one build of the same commit in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. The fresh build of `eco-2` repeated 23.6 ps. The cause is not found.
+- `COLUMNS` is built for 32 lanes only; the specification's range of 16 to 32 is not built at 16 (`columns_16`).
+- The DRC deck ran on 83 of the die's 414 windows in each run; the other windows were not checked.
 
 ## Using it
 
@@ -49,8 +52,9 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make bench` | Every testbench run on the RTL |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
 | `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure |
-| `make signoff` | The whole sign-off run, then `make checks` |
-| `make handoff` | GDS, LEF, timing models, netlist, parasitics, constraints and pin order in `build/handoff/` |
+| `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make checks` and `make eco-check` |
+| `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
+| `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
 
 Make `build/` a link to a folder outside the checkout before the first run; every result is rebuilt from the committed files.
 
