@@ -52,4 +52,6 @@ Excerpt of the sign-off report::
 
 Every check ran and passed except ``frozen``, which stays open as a fault of the command. The check stops with "frozen.start is the final layout itself" when the start and the final layout are the same file content, which is what an ECO that changes no cell writes. Naming the signed database (``6_final.odb``) as the start instead was tried once with ``--only frozen``; the command's own layout tool then stops with "incompatible database schema revision 0.139 > 0.129", so the start stays the signed DEF. ``make eco-check`` stands in: it counts the banned cells in the signed and the ECO'd layout, with a self-test that is seen to catch a planted xp33 cell, and compares the clock tree with the specification. The outline, pins and macros are unchanged because the two DEF files are identical (``cmp``).
 
+A second build of commit ff69c16 in another folder (the continuous-integration checkout, ``make route`` after ``.ci/run``, which passed its four steps in about 10 minutes) gave databases byte for byte equal to this build's at 3_gpl, 4_dpl, 5_1_cts, 5_2_grt, 5_3_route and 6_final (md5 of each ``.odb``), with the same clock skew of 23.6 ps at SS.
+
 The hand-off views (``make handoff``) now come from this ECO'd database: GDS, netlist and parasitics as the ECO wrote them, the abstract, and one timing model per corner, each written in a session of its own from the late kit's Liberty.
