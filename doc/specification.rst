@@ -131,7 +131,7 @@ Units
      - ``dmvr``
      - Reset tree, clock gates (``dmvr_clock_gate``), scan ports
 
-``COLUMNS`` is the top's parameter, 32 by default. The datapath keeps its lanes busy from 16 to 32 lanes. Above 32 a 32-wide candidate would fill only half the lanes, because each reference gives one row a cycle, so the plan's range is 16 to 32. The unit is built and tested at 32 only: the search controller schedules its sweeps for two halves of 16 lanes, and an assertion in ``dmvr_cost`` fails in simulation at any other value. Support for 16 lanes is open (``signoff/pending``, ``columns_16``); the first cell count (46,295 cells at 32 lanes, below the 50,000 of the plan) gave no reason to lower the count.
+``COLUMNS`` is the top's parameter, 32 by default. The datapath keeps its lanes busy from 16 to 32 lanes. Above 32 a 32-wide candidate would fill only half the lanes, because each reference gives one row a cycle, so the plan's range is 16 to 32. The unit is built and tested at 32 only: the search controller schedules its sweeps for two halves of 16 lanes, and an assertion in ``dmvr_cost`` fails in simulation at any other value. Support for 16 lanes is open (``signoff/pending``, ``columns_16``); the first cell count (46,627 cells at 32 lanes, ``runs/synth-1.rst``, below the 50,000 of the plan; 46,295 at freeze) gave no reason to lower the count.
 
 The two queue entries and the two window banks are the same thing: block k uses entry and bank ``k mod 2``, and template bank ``k mod 2``. An entry is freed when the search has handed the block's last record to the vector output. Until then the loader cannot write its bank and the template path cannot write its template bank.
 
