@@ -50,7 +50,15 @@ Excerpt of the sign-off report::
    * - Outline, pins, macro placement
      - unchanged: the ECO's DEF is byte for byte the signed one
 
-Every check ran and passed except ``frozen``, which stays open as a fault of the command. The check stops with "frozen.start is the final layout itself" when the start and the final layout are the same file content, which is what an ECO that changes no cell writes. Naming the signed database (``6_final.odb``) as the start instead was tried once with ``--only frozen``; the command's own layout tool then stops with "incompatible database schema revision 0.139 > 0.129", so the start stays the signed DEF. ``make eco-check`` stands in: it counts the banned cells in the signed and the ECO'd layout, with a self-test that is seen to catch a planted xp33 cell, and compares the clock tree with the specification. The outline, pins and macros are unchanged because the two DEF files are identical (``cmp``).
+Every check ran and passed except ``frozen``, which stays open as a fault of the command. The check stops with "frozen.start is the final layout itself" when the start and the final layout are the same file content, which is what an ECO that changes no cell writes. Naming the signed database (``6_final.odb``) as the start instead was tried once with ``--only frozen``; the command's own layout tool then stops with "incompatible database schema revision 0.139 > 0.129", so the start stays the signed DEF. ``make eco-check`` stands in. ``eco/check_frozen.py`` compares the ECO's DEF with the signed one: die area, rows, every pin entry and every macro's master, place and orientation must be equal, and standard cells are counted as resized, added, removed and moved, with nets whose routing changed. Its self-test spoils a copy of the signed layout three ways (a macro moved, a pin moved, the die widened) and each is seen to fail. ``eco/check_banned.py`` counts the banned cells in both layouts and the ECO's netlist, with a self-test that is seen to catch a planted xp33 cell, and ``tests/check_clock.py`` compares the clock tree at the late kit with the specification::
+
+    check_frozen: 525 pins, 9 macros, 1620 rows compared; cells_resized 0, cells_added 0, cells_removed 0, cells_moved 0, nets_changed 0
+    check_frozen: PASS  build/eco/7_eco.def against build/layout/6_final.def
+    check_banned: PASS  build/eco/7_eco.def: 0 banned instances of 143953
+    check_clock: slow: skew 24.4 ps, insertion 283.2 mean and 296.2 max, macro lead 55.4 mean, 50.2 to 60.6 ps
+    check_clock: fast: skew 14.2 ps, insertion 168.0 mean and 175.0 max, macro lead 27.4 mean, 22.8 to 30.5 ps
+
+The two DEF files are also identical byte for byte (``cmp``).
 
 A second build of commit ff69c16 in another folder (the continuous-integration checkout, ``make route`` after ``.ci/run``, which passed its four steps in about 10 minutes) gave databases byte for byte equal to this build's at 3_gpl, 4_dpl, 5_1_cts, 5_2_grt, 5_3_route and 6_final (md5 of each ``.odb``), with the same clock skew of 23.6 ps at SS.
 

@@ -25,7 +25,7 @@ The frozen design is **signed off**: the whole run `signoff-2` on commit f786938
 | Late kit: banned instances | 0 | 0 before and after | eco-2, `make eco-check` |
 | Late kit: setup and hold at +10% capacitance | >= 0 | +78.4 ps and +12.1 ps | eco-2 |
 | Late kit: static IR drop | <= 3% | 2.03% (estimate: typical-only macro power) | eco-2 |
-| Late kit: outline, pins, macro placement | unchanged | unchanged (the ECO's DEF equals the signed one) | eco-2 |
+| Late kit: outline, pins, macro placement | unchanged | unchanged (the ECO's DEF equals the signed one) | eco-2, `make eco-check` |
 | Late kit: instances changed, added, removed | counted | 0, 0, 0 | eco-2 |
 
 Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus the specification's figures, signoff-2).
@@ -36,9 +36,9 @@ Closed: the specification and interface (`doc/`), the reference model and cases 
 
 Open, each listed in `signoff/pending` where it has a key:
 
-- The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`), and `make eco-check` (banned cells before and after with its self-test, clock tree against the specification) stands in (`runs/eco-2.rst`).
+- The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`), and `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 109 (a template beat count of zero never read as zero, in the logic of `u_template.full_q`). Reading the mutated netlist and the RTL shows that neither can change an output, so no test can catch them; the command could not prove this in its time, and the reasoning is not a proof (`runs/mutants-1.rst`). The mutant check itself passes (29 of 30 and 19 of 20).
-- Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), so the earlier difference is not repeated; its cause is not found, and a build on another machine is not compared.
+- Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed, and a build on another machine is not compared.
 - `COLUMNS` is built for 32 lanes only; the specification's range of 16 to 32 is not built at 16 (`columns_16`).
 - The DRC deck ran on 83 of the die's 414 windows in each run; the other windows were not checked.
 
