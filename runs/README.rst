@@ -96,6 +96,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `signoff-3 <signoff-3.rst>`_
+     - 2473f7d (f59a080)
+     - Sign-off, whole run, PASS
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 

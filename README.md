@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The frozen design is **signed off**: the whole run `signoff-2` on commit f786938 ended in SIGNOFF PASS, and `make checks` passed on the same build. The late kit ECO is **not signed off**: its recorded run `eco-2` (a fresh build of commit 48d21ef, same RTL, constraints and flow) passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below come from commit f786938 unless the row names another run.
+The frozen design is **signed off**: the whole run `signoff-2` on commit f786938 ended in SIGNOFF PASS, and `make checks` passed on the same build; `signoff-3` repeated it on commit f59a080 with the same figures. The late kit ECO is **not signed off**: its recorded run `eco-2` (a fresh build of commit 48d21ef, same RTL, constraints and flow) passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below come from commit f786938 unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
