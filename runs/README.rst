@@ -109,4 +109,4 @@ Each run of the flow on the full design has a record in this folder, named after
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 
-`mutants-1 <mutants-1.rst>`_ is not a flow run: it traces the two mutants that survive the testbench.
+`mutants-1 <mutants-1.rst>`_ and `drc-1 <drc-1.rst>`_ are not flow runs: the first traces the two mutants that survive the testbench, the second checks the layout rules on eight more draws of windows.

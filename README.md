@@ -40,7 +40,7 @@ Open, each listed in `signoff/pending` where it has a key:
 - Two mutants survive the testbench: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 109 (a template beat count of zero never read as zero, in the logic of `u_template.full_q`). Reading the mutated netlist and the RTL shows that neither can change an output, so no test can catch them; the command could not prove this in its time, and the reasoning is not a proof (`runs/mutants-1.rst`). The mutant check itself passes (29 of 30 and 19 of 20).
 - Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed, and a build on another machine is not compared.
 - `COLUMNS` is built for 32 lanes only; the specification's range of 16 to 32 is not built at 16 (`columns_16`).
-- The DRC deck ran on 83 of the die's 414 windows in each run; the other windows were not checked.
+- The DRC deck runs on 83 of the die's 414 windows in each run. Nine draws (the default and seeds 2 to 9) all passed with no violation (`runs/drc-1.rst`), but the draws may overlap and their union was not counted, so the whole die is not known to be clean.
 
 ## Using it
 
