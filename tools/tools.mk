@@ -40,3 +40,6 @@ RUN_EQUIV = sh -c 'cd "$$(realpath "$$0")" && $(EQUIV_TOOL) --config job.yaml > 
 
 # Versions in use
 TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
+
+# Proof that surviving mutant 5 changes no output: $(RUN_MUTANT_PROOF) --out FOLDER
+RUN_MUTANT_PROOF = python3 tools/mutant_proof.py --rtl rtl
