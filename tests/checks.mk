@@ -85,5 +85,11 @@ check-targets:
 	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
 
 # All own checks
+# Surviving mutant 5 (the y-axis fit's fit_q inverted) proved to change no output, with a self-test
+# in which the read alone is inverted and the proof must fail
+.PHONY: mutant-proof
+mutant-proof:
+	$(RUN_MUTANT_PROOF) --out $(CHECK_DIR)/mutant_proof
+
 .PHONY: checks
-checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets layout-check
+checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets layout-check mutant-proof
