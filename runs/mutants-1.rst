@@ -6,7 +6,7 @@ Mutants 1: the two survivors
 Survivor 5, ``u_search.u_fit_y.fit_q`` inverted (``rtl/dmvr_error_surface.sv``, line 75)
     In the mutated netlist the register's output is inverted where it is read, and that inverted value also feeds the register's own hold path, since the register loads only in phase 0 of the fit and otherwise keeps its value. The stored value therefore flips in every cycle that it is kept. It is loaded at the end of phase 0 and read only in phase 6 (``fraction_q`` takes a new value only then), five cycles of hold later, so the stored value has flipped an odd number of times and the inverted read returns the original value. A new start reloads it in phase 0 and repeats the count. The fraction, and every record, are therefore unchanged.
 
-    ``make mutant-proof`` writes this mutant as a copy of ``dmvr_error_surface.sv`` (the register loads in phase 0, takes its own inverse in every other cycle, and is read inverted), builds a miter of the unit and the copy, and proves by temporal induction from a start of zeros that ``done`` and ``fraction`` never differ. The proof closed at induction length 8 in about 20 s. Its self-test, a copy with the read alone inverted, ends in a counterexample, as it must::
+    ``make mutant-proof`` writes this mutant as a copy of ``dmvr_error_surface.sv`` (the register loads in phase 0, takes its own inverse in every other cycle, and is read inverted), builds a miter of the unit and the copy, and proves by temporal induction from a start of zeros that ``done`` and ``fraction`` never differ. The proof closed at induction length 8; the proof and its self-test took 37 s together. Its self-test, a copy with the read alone inverted, ends in a counterexample, as it must::
 
         mutant_proof: mutant: proved (induction length 8)
         mutant_proof: bad: counterexample found
