@@ -88,11 +88,12 @@ $(ECO_VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(ECO_DIR)/7_eco_views.sha1 $(ECO_FINAL_DIR
 ECO_VIEWS = $(ECO_VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 # Banned cells before and after, outline, pins and macros against the signed layout with the changed cells counted,
-# and the clock tree against the specification
+# the clock tree against the specification, and the timing views
 # The check judges what is built and starts no stage, as the other checks do.
 eco-check:
 	python3 eco/check_banned.py --self-test $(LAYOUT_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v
 	python3 eco/check_frozen.py --self-test $(LAYOUT_DIR)/6_final.def $(ECO_DIR)/7_eco.def
+	python3 tests/check_views.py --self-test $(ECO_VIEW_DIR)
 	python3 tests/check_clock.py --report $(ECO_FINAL_DIR)/reports/6_final.rpt --spec doc/specification.rst \
 	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
 

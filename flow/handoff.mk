@@ -5,6 +5,7 @@ HANDOFF_DIR ?= build/handoff
 
 .PHONY: handoff
 handoff: $(ECO_DIR)/7_eco.gds $(ECO_VIEWS) $(ECO_FILES)
+	python3 tests/check_views.py $(ECO_VIEW_DIR)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(ECO_DIR)/7_eco.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds

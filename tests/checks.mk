@@ -84,6 +84,11 @@ check-targets:
 	  --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --spec doc/specification.rst --work $(CHECK_DIR)/targets \
 	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
 
+# Timing views of the signed layout, each from its own corner and without driving cells
+.PHONY: check-views
+check-views:
+	python3 tests/check_views.py --self-test $(VIEW_DIR)
+
 # All own checks
 # Surviving mutant 5 (the y-axis fit's fit_q inverted) proved to change no output, with a self-test
 # in which the read alone is inverted and the proof must fail
@@ -92,4 +97,4 @@ mutant-proof:
 	$(RUN_MUTANT_PROOF) --out $(CHECK_DIR)/mutant_proof
 
 .PHONY: checks
-checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets layout-check mutant-proof
+checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof

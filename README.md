@@ -51,7 +51,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check |
 | `make bench` | Every testbench run on the RTL |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the proof of surviving mutant 5 |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proof of surviving mutant 5 |
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
