@@ -50,7 +50,7 @@ Excerpt of the sign-off report::
    * - Outline, pins, macro placement
      - unchanged: the ECO's DEF is byte for byte the signed one
 
-Every check ran and passed except ``frozen``, which stays open as a fault of the command. The check stops with "frozen.start is the final layout itself" when the start and the final layout are the same file content, which is what an ECO that changes no cell writes. Naming the signed database (``6_final.odb``) as the start instead was tried once with ``--only frozen``; the command's own layout tool then stops with "incompatible database schema revision 0.139 > 0.129", so the start stays the signed DEF. ``make eco-check`` stands in. ``eco/check_frozen.py`` compares the ECO's DEF with the signed one: die area, rows, every pin entry and every macro's master, place and orientation must be equal, and standard cells are counted as resized, added, removed and moved, with nets whose routing changed. Its self-test spoils a copy of the signed layout three ways (a macro moved, a pin moved, the die widened) and each is seen to fail. ``eco/check_banned.py`` counts the banned cells in both layouts and the ECO's netlist, with a self-test that is seen to catch a planted xp33 cell, and ``tests/check_clock.py`` compares the clock tree at the late kit with the specification::
+Every check ran and passed except ``frozen``, which stays open as a fault of the command. The check stops with "frozen.start is the final layout itself" when the start and the final layout are the same file content, which is what an ECO that changes no cell writes. Naming the signed database (``6_final.odb``) as the start instead was tried once with ``--only frozen``; the command's own layout tool then stops with "incompatible database schema revision 0.139 > 0.129", so the start stays the signed DEF. The check was run again later on the same build with the same command version (``signoff run signoff/dmvr_eco.toml --only frozen`` into its own folder) and stopped with the same message. ``make eco-check`` stands in. ``eco/check_frozen.py`` compares the ECO's DEF with the signed one: die area, rows, every pin entry and every macro's master, place and orientation must be equal, and standard cells are counted as resized, added, removed and moved, with nets whose routing changed. Its self-test spoils a copy of the signed layout three ways (a macro moved, a pin moved, the die widened) and each is seen to fail. ``eco/check_banned.py`` counts the banned cells in both layouts and the ECO's netlist, with a self-test that is seen to catch a planted xp33 cell, and ``tests/check_clock.py`` compares the clock tree at the late kit with the specification::
 
     check_frozen: 525 pins, 9 macros, 1620 rows compared; cells_resized 0, cells_added 0, cells_removed 0, cells_moved 0, nets_changed 0
     check_frozen: PASS  build/eco/7_eco.def against build/layout/6_final.def
