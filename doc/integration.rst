@@ -65,6 +65,8 @@ The block is timed at 943 ps in functional mode and at 10 ns in scan shift mode,
      - 470 ps, as the command port
      - 470 ps
 
+Inside the block the worst setup slack is +81.3 ps at SS and the worst hold slack +12.1 ps at FF (run ``signoff-2``), and +78.4 ps and +12.1 ps at the late kit (run ``eco-2``). Hold paths inside the block can read a few picoseconds less when your level is timed flat with the block's netlist and parasitics than in the block's own timing, so check hold flat at least once.
+
 Every input is registered at the edge and every output, ready outputs included, comes straight from a register. Each port is driven by a BUFx2 and loaded with 5 fF in the block's timing, so drive each input at least as strongly.
 
 The clock enters at ``clk`` in the middle of the west edge. The block's registers are reached after the insertion delay that the timing models state; the SRAM macros are clocked about 50 ps earlier. Balance the block's clock pin against your own registers using the Liberty models, each of which was written with one corner loaded. ``make eco-check`` and ``make handoff`` hold every clock arc of the three models in order (slow above typical above fast) and the models' constraints free of driving cells, because a view written with several corners loaded or with the port's driving cell would show a fast clock-to-output that is too slow and hide a hold miss at your level.
