@@ -160,7 +160,9 @@ module dmvr
     .cost_op        (cost_op)
   );
 
-  dmvr_search u_search (
+  dmvr_search #(
+    .COLUMNS (COLUMNS)
+  ) u_search (
     .clk                  (clk),
     .reset                (search_reset_q),
     .entries              (entries),

@@ -19,7 +19,8 @@ module dmvr_cost
   output row_op_t                      cost_op
 );
 
-  localparam int HALF = COLUMNS / 2;
+  localparam int HALF = 16;
+  localparam int HALVES = COLUMNS / HALF;
   localparam int MEAN_BITS = 11;
   localparam int ABS_BITS = SAMPLE_BITS + 1;
   localparam int DIFFERENCE_BITS = SAMPLE_BITS + 1;
@@ -37,12 +38,13 @@ module dmvr_cost
   localparam int SEGMENT [5] = '{2, 1, 3, 0, 4};
   localparam int MIRROR [5] = '{0, 2, 1, 4, 3};
 
-  // The sweeps are scheduled for two halves of 16 lanes; other lane counts are not built
+  // The sweeps are scheduled for one or two halves of 16 lanes
   property lane_count;
-    @(posedge clk) COLUMNS == 32;
+    @(posedge clk) COLUMNS == 16 || COLUMNS == 32;
   endproperty
 
-  assert property (lane_count);
+  assert property (lane_count)
+    else $error("COLUMNS is %0d; only 16 and 32 lanes are built", COLUMNS);
 
   typedef logic signed [MEAN_BITS-1:0] mean_t;
   typedef logic [SUM_BITS-1:0] sum_t;
@@ -107,11 +109,20 @@ module dmvr_cost
 
   // Select the means of the row's candidates
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < HALVES; h++) begin
       logic [2:0] direction;
       logic       slot;
       direction = h == 0 ? op_d_q.direction0 : op_d_q.direction1;
       slot = op_d_q.template_mode && h == 1;
+
+      // Serve the L1 walk from the single half
+      if (COLUMNS == 16) begin
+        if (op_d_q.half_active[1]) begin
+          direction = op_d_q.direction1;
+          slot = op_d_q.template_mode;
+        end
+      end
+
       if (!op_d_q.mean || op_d_q.sum) begin
         lane_mean_q[h] <= '0;
       end else begin
@@ -126,12 +137,13 @@ module dmvr_cost
     end
   end
 
-  // Gate each lane half while it carries no candidate
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  // Gate each lane half while it carries no candidate. A single half carries the
+  // candidate of either half_active bit.
+  for (genvar h = 0; h < HALVES; h++) begin : g_half
     assign half_enable[h] = reset
-                         || (op_d_q.valid && !op_d_q.sum && op_d_q.half_active[h])
-                         || (op_m_q.valid && !op_m_q.sum && op_m_q.half_active[h])
-                         || (op_t1_q.valid && !op_t1_q.sum && op_t1_q.half_active[h]);
+                         || (op_d_q.valid && !op_d_q.sum && (COLUMNS == 16 ? |op_d_q.half_active : op_d_q.half_active[h]))
+                         || (op_m_q.valid && !op_m_q.sum && (COLUMNS == 16 ? |op_m_q.half_active : op_m_q.half_active[h]))
+                         || (op_t1_q.valid && !op_t1_q.sum && (COLUMNS == 16 ? |op_t1_q.half_active : op_t1_q.half_active[h]));
 
     dmvr_clock_gate u_gate (
       .clk         (clk),
@@ -155,6 +167,9 @@ module dmvr_cost
         if (op_d_q.template_mode) begin
           first = template_lanes[j];
           second = h == 0 ? lanes0[j] : lanes1[HALF_LANES_OFFSET + j];
+          if (COLUMNS == 16) begin
+            second = op_d_q.half_active[1] ? lanes1[j] : lanes0[j];
+          end
         end else begin
           first = h == 0 ? lanes0[j] : lanes0[HALF_LANES_OFFSET + j];
           second = h == 0 ? lanes1[j] : lanes1[HALF_LANES_OFFSET + j];
@@ -199,11 +214,11 @@ module dmvr_cost
   // Accumulate the rows of a candidate. Each partial sum is masked on its own, because
   // a mask on their total would end that total in a carry chain of its own.
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < HALVES; h++) begin
       if (op_t2_q.valid && !op_t2_q.sum) begin
         accumulator_q[h] <= (op_t2_q.first ? '0 : accumulator_q[h])
-                          + (op_t2_q.half_active[h] ? COST_BITS'(partial[h][0]) : '0)
-                          + (op_t2_q.half_active[h] ? COST_BITS'(partial[h][1]) : '0);
+                          + ((COLUMNS == 16 ? 1'b1 : op_t2_q.half_active[h]) ? COST_BITS'(partial[h][0]) : '0)
+                          + ((COLUMNS == 16 ? 1'b1 : op_t2_q.half_active[h]) ? COST_BITS'(partial[h][1]) : '0);
       end
     end
   end
@@ -221,8 +236,13 @@ module dmvr_cost
 
   always_ff @(posedge clk) begin
     if (op_c_q.valid && !op_c_q.sum && op_c_q.last) begin
-      cost0_q <= op_c_q.merge ? accumulator_q[0] + accumulator_q[1] : accumulator_q[0];
-      cost1_q <= accumulator_q[1];
+      if (COLUMNS == 16) begin
+        cost0_q <= accumulator_q[0];
+        cost1_q <= accumulator_q[0];
+      end else begin
+        cost0_q <= op_c_q.merge ? accumulator_q[0] + accumulator_q[1] : accumulator_q[0];
+        cost1_q <= accumulator_q[1];
+      end
     end
   end
 
@@ -233,6 +253,12 @@ module dmvr_cost
       logic [1:0] width;
       lanes = r == 0 ? lanes0 : lanes1;
       width = op_d_q.width;
+
+      // Sum a 32-wide row at 16 lanes as two rows of 16
+      if (COLUMNS == 16) begin
+        width = op_d_q.width == WIDTH_32 ? WIDTH_16 : op_d_q.width;
+      end
+
       group_q[r][0] <= GROUP_BITS'(lanes[2]) + GROUP_BITS'(lanes[3]);
       group_q[r][1] <= width == WIDTH_4 ? '0
                      : GROUP_BITS'(lanes[4]) + GROUP_BITS'(lanes[5]) + GROUP_BITS'(lanes[6]) + GROUP_BITS'(lanes[7]);

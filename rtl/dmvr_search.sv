@@ -2,7 +2,9 @@
 
 module dmvr_search
   import dmvr_pkg::*;
-(
+#(
+  parameter int COLUMNS = 32
+) (
   input  logic                 clk,
   input  logic                 reset,
   input  descriptor_t [1:0]    entries,
@@ -100,6 +102,10 @@ module dmvr_search
   logic [1:0]  sweep_active_q;
   logic        sweep_round_last_q;
   logic [2:0]  gap_q;
+
+  // Column half of a row that takes two cycles at 16 lanes
+  logic        column_q;
+  logic        row_done;
 
   // Row operation in stages A, R and S
   row_op_t     op;
@@ -227,6 +233,13 @@ module dmvr_search
         pick_active = 2'b01;
       end
     end
+
+    // Take one candidate a sweep at 16 lanes, the L0 walk's before the L1 walk's
+    if (COLUMNS == 16) begin
+      pick_direction[0] = first_set(remaining_q[0]);
+      pick_active = template_mode_q && remaining_q[0] == 5'b0 ? {|remaining_q[1], 1'b0} : 2'b01;
+    end
+
     pick_remaining[0] = remaining_q[0] & ~({4'b0000, pick_active[0]} << pick_direction[0]);
     pick_remaining[1] = remaining_q[1];
     if (template_mode_q) begin
@@ -257,7 +270,7 @@ module dmvr_search
     end
   end
 
-  assign part_last_row = counter_q == part_rows - 6'd1;
+  assign part_last_row = COLUMNS == 16 ? counter_q == part_rows - 6'd1 && row_done : counter_q == part_rows - 6'd1;
 
   always_comb begin
     if (sweep_open_q) begin
@@ -322,6 +335,9 @@ module dmvr_search
       op.direction0 = direction[0];
       op.direction1 = direction[1];
     end
+    if (COLUMNS == 16) begin
+      op.first = op.first && !column_q;
+    end
 
     // Rows and column offsets of each reference; a bilateral L1 row mirrors the candidate.
     // The center's row and column come from registers alone, and the candidate's step
@@ -333,6 +349,9 @@ module dmvr_search
       center_y = 8'(center_y_q[walk]);
       row_center = row_base + 6'(mirror ? -center_y : center_y) + counter_q;
       column_sum = column_base + 6'(mirror ? -center_x : center_x);
+      if (COLUMNS == 16) begin
+        column_sum = column_sum + {1'b0, column_q, 4'b0000};
+      end
       column_center = column_sum + 6'd1;
       if (issue_sum_q) begin
         row[r] = row_center - 6'd1;
@@ -739,6 +758,9 @@ module dmvr_search
 
         STATE_SUM: begin
           counter_q <= counter_q + 6'd1;
+          if (COLUMNS == 16) begin
+            counter_q <= counter_q + 6'(row_done);
+          end
           if (part_last_row) begin
             counter_q <= '0;
             if (template_mode_q && !part_q && has_left_q) begin
@@ -761,6 +783,9 @@ module dmvr_search
 
         STATE_SAD: begin
           counter_q <= counter_q + 6'd1;
+          if (COLUMNS == 16) begin
+            counter_q <= counter_q + 6'(row_done);
+          end
           if (sweep_open_q) begin
             sweep_direction_q[0] <= pick_direction[0];
             sweep_direction_q[1] <= pick_direction[1];
@@ -856,6 +881,20 @@ module dmvr_search
       issue_q <= next_state == STATE_SUM || next_state == STATE_SAD;
       issue_sum_q <= next_state == STATE_SUM;
     end
+  end
+
+  // Split each row of a 32-wide walk at 16 lanes: columns 0-15, then 16-31, or for
+  // a mean sweep row the two 18-column sums at column offsets 0 and 16
+  if (COLUMNS == 16) begin : g_split
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        column_q <= 1'b0;
+      end else if (issue_q && merge_q) begin
+        column_q <= !column_q;
+      end
+    end
+
+    assign row_done = !merge_q || column_q;
   end
 
   // Keep the L0 fractions until the L1 walk is fitted

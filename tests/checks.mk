@@ -77,6 +77,24 @@ xcheck-broken:
 	@grep -E '^xcheck:   edge' $(XCHECK_DIR)/broken.log | head -n 3
 	@echo "xcheck: the copy without a reset fails, as it must"
 
+# Testbench runs at 16 lanes: the bench's sources and runs, with the top replaced by a copy whose
+# COLUMNS default is BENCH_16_COLUMNS. Set BENCH_16_COLUMNS to another count to see the bench fail.
+BENCH_16_DIR ?= build/bench16
+BENCH_16_COLUMNS ?= 16
+BENCH_16_TOP = rtl/dmvr.sv
+BENCH_16_COPY = $(BENCH_16_DIR)/$(notdir $(BENCH_16_TOP))
+
+.PHONY: bench-16
+bench-16:
+	@mkdir -p $(BENCH_16_DIR)
+	@sed -E 's/^(  parameter int COLUMNS = )32$$/\1$(BENCH_16_COLUMNS)/' $(BENCH_16_TOP) > $(BENCH_16_COPY).new
+	@if cmp -s $(BENCH_16_TOP) $(BENCH_16_COPY).new; then \
+	  echo "bench-16: FAIL: no COLUMNS default of 32 found in $(BENCH_16_TOP)"; exit 1; fi
+	@if cmp -s $(BENCH_16_COPY).new $(BENCH_16_COPY); then rm $(BENCH_16_COPY).new; else mv $(BENCH_16_COPY).new $(BENCH_16_COPY); fi
+	@echo "bench-16: COLUMNS = $(BENCH_16_COLUMNS) in $(BENCH_16_COPY)"
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_16_DIR) \
+	  BENCH_SOURCES="$(patsubst $(BENCH_16_TOP),$(BENCH_16_COPY),$(BENCH_SOURCES))"
+
 # Layout targets that sign-off does not measure, and the clock check on the same figures
 .PHONY: check-targets
 check-targets:
