@@ -109,17 +109,18 @@ module dmvr_cost
 
   // Select the means of the row's candidates
   always_ff @(posedge clk) begin
-    for (int h = 0; h < HALVES; h++) begin
+    for (int h = 0; h < 2; h++) begin
       logic [2:0] direction;
       logic       slot;
       direction = h == 0 ? op_d_q.direction0 : op_d_q.direction1;
       slot = op_d_q.template_mode && h == 1;
 
-      // Serve the L1 walk from the single half
+      // Give both lane groups of a 16-lane half the mean of its one candidate, except
+      // on a left template row, which carries L0 in lanes 0-7 and L1 in lanes 8-15
       if (COLUMNS == 16) begin
-        if (op_d_q.half_active[1]) begin
-          direction = op_d_q.direction1;
-          slot = op_d_q.template_mode;
+        if (!(op_d_q.template_mode && op_d_q.part)) begin
+          direction = op_d_q.half_active[1] ? op_d_q.direction1 : op_d_q.direction0;
+          slot = op_d_q.template_mode && op_d_q.half_active[1];
         end
       end
 
@@ -137,8 +138,8 @@ module dmvr_cost
     end
   end
 
-  // Gate each lane half while it carries no candidate. A single half carries the
-  // candidate of either half_active bit.
+  // Gate each lane half while it carries no candidate. At 16 lanes the single half
+  // carries the candidates of both half_active bits.
   for (genvar h = 0; h < HALVES; h++) begin : g_half
     assign half_enable[h] = reset
                          || (op_d_q.valid && !op_d_q.sum && (COLUMNS == 16 ? |op_d_q.half_active : op_d_q.half_active[h]))
@@ -167,8 +168,15 @@ module dmvr_cost
         if (op_d_q.template_mode) begin
           first = template_lanes[j];
           second = h == 0 ? lanes0[j] : lanes1[HALF_LANES_OFFSET + j];
+
+          // Place the two walks of a 4-wide left row side by side at 16 lanes
           if (COLUMNS == 16) begin
-            second = op_d_q.half_active[1] ? lanes1[j] : lanes0[j];
+            if (op_d_q.part) begin
+              first = template_lanes[j % 8];
+              second = j < 8 ? lanes0[j] : lanes1[j - 8];
+            end else begin
+              second = op_d_q.half_active[1] ? lanes1[j] : lanes0[j];
+            end
           end
         end else begin
           first = h == 0 ? lanes0[j] : lanes0[HALF_LANES_OFFSET + j];
@@ -176,6 +184,9 @@ module dmvr_cost
         end
         difference_q[j] <= {1'b0, first} - {1'b0, second};
         lane_used_q[j] <= mask[j];
+        if (COLUMNS == 16) begin
+          lane_used_q[j] <= op_d_q.template_mode && op_d_q.part ? mask[j % 8] : mask[j];
+        end
       end
     end
 
@@ -184,8 +195,8 @@ module dmvr_cost
       for (int j = 0; j < HALF; j++) begin
         logic signed [ABS_BITS+1:0] positive;
         logic signed [ABS_BITS+1:0] negative;
-        positive = (ABS_BITS + 2)'($signed(difference_q[j])) - (ABS_BITS + 2)'(lane_mean_q[h]);
-        negative = (ABS_BITS + 2)'(lane_mean_q[h]) - (ABS_BITS + 2)'($signed(difference_q[j]));
+        positive = (ABS_BITS + 2)'($signed(difference_q[j])) - (ABS_BITS + 2)'(lane_mean_q[COLUMNS == 16 ? j / 8 : h]);
+        negative = (ABS_BITS + 2)'(lane_mean_q[COLUMNS == 16 ? j / 8 : h]) - (ABS_BITS + 2)'($signed(difference_q[j]));
         if (!lane_used_q[j]) begin
           absolute_q[j] <= '0;
         end else if (positive[ABS_BITS+1]) begin
@@ -196,7 +207,7 @@ module dmvr_cost
       end
     end
 
-    // Add each quarter of the lanes
+    // Add each group of eight lanes
     always_ff @(posedge half_clk[h]) begin
       for (int p = 0; p < 2; p++) begin
         logic [PARTIAL_BITS-1:0] total;
@@ -212,13 +223,23 @@ module dmvr_cost
   end
 
   // Accumulate the rows of a candidate. Each partial sum is masked on its own, because
-  // a mask on their total would end that total in a carry chain of its own.
+  // a mask on their total would end that total in a carry chain of its own. At 16 lanes
+  // accumulator h still belongs to half_active bit h, and a left template row splits
+  // the half between them.
   always_ff @(posedge clk) begin
-    for (int h = 0; h < HALVES; h++) begin
+    for (int h = 0; h < 2; h++) begin
       if (op_t2_q.valid && !op_t2_q.sum) begin
-        accumulator_q[h] <= (op_t2_q.first ? '0 : accumulator_q[h])
-                          + ((COLUMNS == 16 ? 1'b1 : op_t2_q.half_active[h]) ? COST_BITS'(partial[h][0]) : '0)
-                          + ((COLUMNS == 16 ? 1'b1 : op_t2_q.half_active[h]) ? COST_BITS'(partial[h][1]) : '0);
+        if (COLUMNS == 16) begin
+          logic left;
+          left = op_t2_q.template_mode && op_t2_q.part;
+          accumulator_q[h] <= (op_t2_q.first ? '0 : accumulator_q[h])
+                            + (op_t2_q.half_active[h] && (!left || h == 0) ? COST_BITS'(partial[0][0]) : '0)
+                            + (op_t2_q.half_active[h] && (!left || h == 1) ? COST_BITS'(partial[0][1]) : '0);
+        end else begin
+          accumulator_q[h] <= (op_t2_q.first ? '0 : accumulator_q[h])
+                            + (op_t2_q.half_active[h] ? COST_BITS'(partial[h][0]) : '0)
+                            + (op_t2_q.half_active[h] ? COST_BITS'(partial[h][1]) : '0);
+        end
       end
     end
   end
@@ -238,7 +259,7 @@ module dmvr_cost
     if (op_c_q.valid && !op_c_q.sum && op_c_q.last) begin
       if (COLUMNS == 16) begin
         cost0_q <= accumulator_q[0];
-        cost1_q <= accumulator_q[0];
+        cost1_q <= accumulator_q[1];
       end else begin
         cost0_q <= op_c_q.merge ? accumulator_q[0] + accumulator_q[1] : accumulator_q[0];
         cost1_q <= accumulator_q[1];

@@ -103,7 +103,8 @@ module dmvr_search
   logic        sweep_round_last_q;
   logic [2:0]  gap_q;
 
-  // Column half of a row that takes two cycles at 16 lanes
+  // Rows that take two cycles at 16 lanes
+  logic        split;
   logic        column_q;
   logic        row_done;
 
@@ -234,10 +235,15 @@ module dmvr_search
       end
     end
 
-    // Take one candidate a sweep at 16 lanes, the L0 walk's before the L1 walk's
+    // Take one bilateral candidate a sweep at 16 lanes. Pass 3 pairs the walks only
+    // where a left part follows, and otherwise takes the L0 walk's candidates first.
     if (COLUMNS == 16) begin
-      pick_direction[0] = first_set(remaining_q[0]);
-      pick_active = template_mode_q && remaining_q[0] == 5'b0 ? {|remaining_q[1], 1'b0} : 2'b01;
+      if (!template_mode_q) begin
+        pick_direction[0] = first_set(remaining_q[0]);
+        pick_active = 2'b01;
+      end else if (!has_left_q) begin
+        pick_active = remaining_q[0] == 5'b0 ? {|remaining_q[1], 1'b0} : 2'b01;
+      end
     end
 
     pick_remaining[0] = remaining_q[0] & ~({4'b0000, pick_active[0]} << pick_direction[0]);
@@ -335,8 +341,13 @@ module dmvr_search
       op.direction0 = direction[0];
       op.direction1 = direction[1];
     end
+
+    // Mark the two cycles of a split row
     if (COLUMNS == 16) begin
       op.first = op.first && !column_q;
+      if (split && template_mode_q) begin
+        op.half_active = column_q ? 2'b10 : 2'b01;
+      end
     end
 
     // Rows and column offsets of each reference; a bilateral L1 row mirrors the candidate.
@@ -350,7 +361,7 @@ module dmvr_search
       row_center = row_base + 6'(mirror ? -center_y : center_y) + counter_q;
       column_sum = column_base + 6'(mirror ? -center_x : center_x);
       if (COLUMNS == 16) begin
-        column_sum = column_sum + {1'b0, column_q, 4'b0000};
+        column_sum = column_sum + {1'b0, column_q && merge_q, 4'b0000};
       end
       column_center = column_sum + 6'd1;
       if (issue_sum_q) begin
@@ -883,18 +894,20 @@ module dmvr_search
     end
   end
 
-  // Split each row of a 32-wide walk at 16 lanes: columns 0-15, then 16-31, or for
-  // a mean sweep row the two 18-column sums at column offsets 0 and 16
+  // Split a row at 16 lanes where it needs 32. A row of a 32-wide walk takes columns
+  // 0-15 and then 16-31, or as a mean sweep row the 18-column sums at offsets 0 and 16.
+  // A top template row of a sweep that pairs the walks takes L0 and then L1.
   if (COLUMNS == 16) begin : g_split
+    assign split = merge_q || (template_mode_q && !issue_sum_q && !part_q && halves == 2'b11);
+    assign row_done = !split || column_q;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         column_q <= 1'b0;
-      end else if (issue_q && merge_q) begin
+      end else if (issue_q && split) begin
         column_q <= !column_q;
       end
     end
-
-    assign row_done = !merge_q || column_q;
   end
 
   // Keep the L0 fractions until the L1 walk is fitted
