@@ -77,8 +77,9 @@ xcheck-broken:
 	@grep -E '^xcheck:   edge' $(XCHECK_DIR)/broken.log | head -n 3
 	@echo "xcheck: the copy without a reset fails, as it must"
 
-# Testbench runs at 16 lanes: the bench's sources and runs, with the top replaced by a copy whose
-# COLUMNS default is BENCH_16_COLUMNS. Set BENCH_16_COLUMNS to another count to see the bench fail.
+# Bench at 16 lanes. It builds the bench's sources with the top replaced by a copy whose COLUMNS
+# default is BENCH_16_COLUMNS, and runs every bench run on it. Another count, such as 24, must fail
+# on the lane-count assertion.
 BENCH_16_DIR ?= build/bench16
 BENCH_16_COLUMNS ?= 16
 BENCH_16_TOP = rtl/dmvr.sv
@@ -89,7 +90,7 @@ bench-16:
 	@mkdir -p $(BENCH_16_DIR)
 	@sed -E 's/^(  parameter int COLUMNS = )32$$/\1$(BENCH_16_COLUMNS)/' $(BENCH_16_TOP) > $(BENCH_16_COPY).new
 	@if cmp -s $(BENCH_16_TOP) $(BENCH_16_COPY).new; then \
-	  echo "bench-16: FAIL: no COLUMNS default of 32 found in $(BENCH_16_TOP)"; exit 1; fi
+	  echo "bench-16: FAIL: the copy of $(BENCH_16_TOP) is unchanged, no COLUMNS default of 32 was replaced"; exit 1; fi
 	@if cmp -s $(BENCH_16_COPY).new $(BENCH_16_COPY); then rm $(BENCH_16_COPY).new; else mv $(BENCH_16_COPY).new $(BENCH_16_COPY); fi
 	@echo "bench-16: COLUMNS = $(BENCH_16_COLUMNS) in $(BENCH_16_COPY)"
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_16_DIR) \
@@ -110,4 +111,4 @@ mutant-proof:
 	$(RUN_MUTANT_PROOF) --out $(CHECK_DIR)/mutant_proof
 
 .PHONY: checks
-checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets layout-check mutant-proof
+checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets layout-check mutant-proof bench-16
