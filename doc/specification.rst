@@ -131,7 +131,7 @@ Units
      - ``dmvr``
      - Reset tree, clock gates (``dmvr_clock_gate``), scan ports
 
-``COLUMNS`` is the top's parameter, 32 by default. The datapath keeps its lanes busy from 16 to 32 lanes. Above 32 a 32-wide candidate would fill only half the lanes, because each reference gives one row a cycle, so the plan's range is 16 to 32. The unit is built and tested at 32 only: the search controller schedules its sweeps for two halves of 16 lanes, and an assertion in ``dmvr_cost`` fails in simulation at any other value. Support for 16 lanes is open (``signoff/pending``, ``columns_16``); the first cell count (46,627 cells at 32 lanes, ``runs/synth-1.rst``, below the 50,000 of the plan; 46,295 at freeze) gave no reason to lower the count.
+``COLUMNS`` is the top's parameter, 32 by default, and the unit is built and tested at 16 and at 32 lanes. Above 32 a 32-wide candidate would fill only half the lanes, because each reference gives one row a cycle, so the plan's range is 16 to 32. At 32 lanes the cost engine has two lane halves of 16 lanes, and at 16 it has one. The search controller takes ``COLUMNS`` from the top and schedules its sweeps for the halves that exist (Pipeline and cycle budget). An assertion in ``dmvr_cost`` fails in simulation at any other count, because no other schedule is built. The first cell count at 32 lanes (46,627 cells, ``runs/synth-1.rst``) gave no reason to lower the count, so the signed design is the one at 32 lanes, with 46,295 cells at freeze against the 50,000 of the plan. At 16 lanes synthesis gives 39,980 cells, of which 9,377 are in the cost engine (``runs/columns16-1.rst``). No layout has been made at 16 lanes.
 
 The two queue entries and the two window banks are the same thing: block k uses entry and bank ``k mod 2``, and template bank ``k mod 2``. An entry is freed when the search has handed the block's last record to the vector output. Until then the loader cannot write its bank and the template path cannot write its template bank.
 
@@ -179,35 +179,49 @@ Pipeline and cycle budget
    * - C
      - Candidate cost registered after its last row
 
-The segment sums for the mean are taken from two 17-lane halves of each shifter, 34 columns aligned one column left of the round's center, which covers the three horizontal offsets that a round's candidates use with far fewer cells than sums over the unaligned 48-sample row. In 8- and 16-wide bilateral rounds two horizontal candidates share a sweep, one in each lane half. In pass 3 the L0 and L1 walks share the lanes, with 4 rows of top template and then h rows of left template per candidate. After a turn, a neighbor that was costed in an earlier round is evaluated again rather than looked up; its cost is the same, so only the cycle count changes.
+The segment sums for the mean are taken from two 17-lane halves of each shifter, 34 columns aligned one column left of the round's center, which covers the three horizontal offsets that a round's candidates use with far fewer cells than sums over the unaligned 48-sample row. At 32 lanes two horizontal candidates of an 8- or 16-wide bilateral round share a sweep, one in each lane half. In pass 3 the L0 and L1 walks share the lanes, with 4 rows of top template and then h rows of left template per candidate. After a turn, a neighbor that was costed in an earlier round is evaluated again rather than looked up; its cost is the same, so only the cycle count changes.
+
+At 16 lanes a row that needs 32 lanes takes two cycles. A row of a 32-wide candidate takes columns 0 to 15 and then 16 to 31 into one accumulator. A mean sweep row of a 32-wide walk takes two 18-column sums, at column offsets 0 and 16, whose totals are the three 34-column sums. Mean sweep rows of narrower walks take one cycle, as at 32 lanes, because 18 columns cover them. Each 8- or 16-wide bilateral sweep takes one candidate. In pass 3 a sweep pairs the L0 and L1 walks only when the subblock has a left part. Each top row then takes L0 and then L1, and each 4-wide left row carries L0 in lanes 0 to 7 and L1 in lanes 8 to 15, with one accumulator for each walk. Without a left part a round evaluates the L0 walk's candidates first and then the L1 walk's. The window storage, the loader, the template path, the stages and the 4-cycle search loop are the same at both counts. At 16 lanes the segment sums read only the first lane of each shifter's upper half, and synthesis removes the other 16.
 
 The search loop runs from stage C of a round's last candidate to the next round's first row leaving the macro in stage R: compare, move and next address, address register, read. It is at most 4 cycles. An assertion in ``dmvr_search`` holds it, and the project's loop check runs the testbench with it.
 
-The cycle budget of a 32x32 block at 32 lanes, all passes at their caps and mean-removed SAD throughout, is below. A round costs its sum sweep, its SAD sweeps, 3 cycles for the mean and about 12 cycles of pipeline and loop latency.
+The cycle budget of a 32x32 block, all passes at their caps and mean-removed SAD throughout, is below for both lane counts. A round costs its sum sweep, its SAD sweeps, 3 cycles for the mean and about 12 cycles of pipeline and loop latency.
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
      - Work
-     - Cycles
+     - 32 lanes
+     - 16 lanes
    * - 1
      - 17 candidates of 32 rows, 5 rounds, a sum sweep of up to 34 rows each
      - 840
+     - 1,554
    * - 2
-     - 4 subblocks, 11 candidates of 16 rows, 3 rounds, horizontal pairs in one sweep
+     - 4 subblocks, 11 candidates of 16 rows, 3 rounds, horizontal pairs in one sweep at 32 lanes
      - 1,160
+     - 1,352
    * - 3
-     - Top-left (20 cycles a candidate), top-right (4) and bottom-left (16) subblocks, 11 candidates and 3 rounds each
+     - Top-left (20 cycles a candidate at 32 lanes, 24 at 16), top-right (4 and 8) and bottom-left (16 at both) subblocks, 11 candidates and 3 rounds each
      - 810
+     - 898
    * - Fits and bank swap
      -
      - 60
+     - 60
    * - Total
-     - against 3,500
+     -
      - 2,870
+     - 3,864
+   * - Limit
+     -
+     - 3,500
+     - 6,550
 
-The testbench prints ``FIGURE block_cycles N``, the mean interval between the last records of consecutive 32x32 blocks in a sustained run at the slowest configuration (all passes, caps 4, 2 and 2, mean-removed SAD in all three passes, content that drives every pass to its cap). The limit is 3,500 cycles at 32 lanes, and it scales with 1/``COLUMNS`` apart from the fixed round latency.
+At 16 lanes every row and every mean sweep row of pass 1 takes two cycles, which adds 544 and 170 cycles. Pass 2 adds a sweep of 16 rows for each horizontal pair, at most three a subblock, or 192 cycles. Pass 3 takes the 4 top rows twice for each candidate pair of the top-left and top-right subblocks, which adds 88 cycles. The 3 cycles for the mean and the latency of each round stay the same.
+
+The testbench prints ``FIGURE block_cycles N``, the mean interval between the last records of consecutive 32x32 blocks in a sustained run at the slowest configuration (all passes, caps 4, 2 and 2, mean-removed SAD in all three passes, content that drives every pass to its cap). The limit is 3,500 cycles at 32 lanes, and it scales with 1/``COLUMNS`` apart from the fixed round latency. Of the budget's 2,870 cycles, 450 are fixed, 15 in each of the 26 rounds and 60 for the fits and the bank swap. Holding those and doubling the other 3,050 cycles of the limit gives 6,550 cycles at 16 lanes. The testbench holds both lane counts to its built-in 3,500. ``make bench`` measures 2,530 cycles at 32 lanes, and ``make bench-16`` measures 3,473 at 16 lanes.
 
 At the slow corner a stage has 943 ps less 28 ps of uncertainty and the 5% derate. The macro's 218 ps clock-to-output carries a further 10% because its model is typical only, so stage R holds only the bank select and the wire to the read register. Inputs and outputs are registered at the edge.
 

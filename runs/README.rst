@@ -106,6 +106,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `columns16-1 <columns16-1.rst>`_
+     - 3e50586, 16 lanes
+     - Synthesis
+     - -14.5
+     - -559
+     - not timed
+     - not routed
+     - not routed
+     - 6,161
+     - 12,483
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 

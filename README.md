@@ -39,7 +39,7 @@ Open, each listed in `signoff/pending` where it has a key:
 - The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`), and `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 109 (a template beat count of zero never read as zero, in the logic of `u_template.full_q`). Neither can change an output of the block, so no test can catch them, and the command could not prove this in its time. Survivor 5 is proved equivalent at its unit's outputs by the project's own miter proof (`make mutant-proof`, part of `make checks`, with a self-test that must fail); survivor 109 rests on reading the RTL alone (`runs/mutants-1.rst`). The mutant check itself passes (29 of 30 and 19 of 20).
 - Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed, and a build on another machine is not compared.
-- `COLUMNS` is built for 32 lanes only; the specification's range of 16 to 32 is not built at 16 (`columns_16`).
+- `COLUMNS` at 16 lanes passes every bench run (`make bench-16`, 3,473 cycles a block) and synthesizes to 39,980 cells, but it has no layout or sign-off. The signed design keeps 32 lanes, and its synthesized netlist is byte-identical to the signed one (`runs/columns16-1.rst`).
 - The DRC deck runs on 83 of the die's 414 windows in each run. Nine draws (the default and seeds 2 to 9) all passed with no violation (`runs/drc-1.rst`), but the draws may overlap and their union was not counted, so the whole die is not known to be clean.
 
 ## Using it
@@ -50,8 +50,9 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 |---|---|
 | `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check |
 | `make bench` | Every testbench run on the RTL |
+| `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the proof of surviving mutant 5 |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the proof of surviving mutant 5, the bench at 16 lanes |
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
