@@ -44,7 +44,7 @@ module dmvr_cost
   endproperty
 
   assert property (lane_count)
-    else $error("COLUMNS is %0d; only 16 and 32 lanes are built", COLUMNS);
+    else $error("COLUMNS = %0d is not built, only 16 and 32 lanes are", COLUMNS);
 
   typedef logic signed [MEAN_BITS-1:0] mean_t;
   typedef logic [SUM_BITS-1:0] sum_t;
