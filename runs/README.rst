@@ -107,7 +107,7 @@ Each run of the flow on the full design has a record in this folder, named after
      - 8,715
      - 12,810
    * - `columns16-1 <columns16-1.rst>`_
-     - 3e50586, 16 lanes
+     - 5860a76, 16 lanes
      - Synthesis
      - -14.5
      - -559
