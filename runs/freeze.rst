@@ -49,3 +49,8 @@ The routed design of the frozen RTL (``make route``, the flow's own final report
      -
 
 The plan keeps about 25 ps of the setup slack for the 10% capacitance rise on M2 to M7. The worst path leaves 7.9 ps beyond that; register-to-register paths leave 22 ps. The 25 ps reserve is an estimate, which the ECO run measures.
+
+Changes after the freeze
+------------------------
+
+The only RTL change after the freeze adds the 16-lane schedule (merge 294f898, `columns16-1 <columns16-1.rst>`_). Its reason is the specification's lane range of 16 to 32, which the frozen RTL built at 32 only. Every change is switched on ``COLUMNS == 16``, and ``make synth`` at the default of 32 lanes writes a netlist byte-identical to the frozen one, so the signed layout and the ECO's layout stand as built, and no layout stage ran again.

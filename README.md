@@ -32,7 +32,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, and the hand-off views from the ECO'd database (`make handoff`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, and the hand-off views from the ECO'd database (`make handoff`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
