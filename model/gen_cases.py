@@ -338,6 +338,13 @@ def config():
     case.config(pass_enable=0b111, cap1=1, cap2=1, cap3=1, mean_removed=0b000)
     case.block(16, 16, scene(), between=[config_word(0b011, 4, 2, 2, 0b111, case.spare(49))])
     case.block(16, 16, scene())
+
+    # SAD of noisy content in pass 1 alone, so that candidate costs carry past bit 16 at
+    # different rows and the fit of those costs reaches the record
+    noisy = smooth_picture(np.random.default_rng(30), noise=200.0)
+    case.config(pass_enable=0b001, mean_removed=0b000)
+    case.block(32, 32, picture_content(noisy, (0, 0), (9, 3), (4, 0)), mv0=(5, -3), mv1=(-5, 3))
+    case.block(32, 32, picture_content(noisy, (1, -2), (3, 5), (2, 2)), mv0=(5, -3), mv1=(-5, 3))
     case.write()
 
 
