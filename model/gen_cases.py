@@ -87,6 +87,17 @@ def row_shift_content(slope, shifts, base=100):
     return build
 
 
+def contrast_content(picture, l0, l1, template, gain, lift):
+    """Picture regions scaled by gain, with the template lifted by lift above the references."""
+    def build(width, height):
+        first = region(picture, l0[0] - 10, l0[1] - 10, width + 17, height + 17) * gain
+        second = region(picture, l1[0] - 10, l1[1] - 10, width + 17, height + 17) * gain
+        top = region(picture, template[0], template[1] - 4, width, 4) * gain + lift
+        left = region(picture, template[0] - 4, template[1], 4, height) * gain + lift
+        return tuple(np.clip(np.rint(part), 0, 1023).astype(np.int64) for part in (first, second, top, left))
+    return build
+
+
 def flat_content(level0, level1, level_template):
     def build(width, height):
         return (np.full((height + 17, width + 17), level0),
@@ -345,6 +356,12 @@ def config():
     case.config(pass_enable=0b001, mean_removed=0b000)
     case.block(32, 32, picture_content(noisy, (0, 0), (9, 3), (4, 0)), mv0=(5, -3), mv1=(-5, 3))
     case.block(32, 32, picture_content(noisy, (1, -2), (3, 5), (2, 2)), mv0=(5, -3), mv1=(-5, 3))
+
+    # SAD of a template far brighter than the references, so that the L1 walk's costs in
+    # pass 3 lie about 2 to the 16th and its fit depends on bit 16 of each
+    bright = smooth_picture(np.random.default_rng(92), noise=120.0)
+    case.config(mean_removed=0b000)
+    case.block(16, 16, contrast_content(bright, (0, 0), (2, 1), (1, 0), 0.45, 540), mv0=(5, -3), mv1=(-5, 3))
     case.write()
 
 
