@@ -21,7 +21,7 @@ $(COLUMNS16_TOP) $(COLUMNS16_DESIGN) &: $(COLUMNS16_DIR)/sources.sha1
 # The core is sized by the 52% rule from its own cell area, so the frozen outline is left out.
 .PHONY: route-16 signoff-16
 route-16: $(COLUMNS16_TOP) $(COLUMNS16_DESIGN)
-	$(MAKE) --no-print-directory route DESIGN_JSON=$(COLUMNS16_DESIGN) SYNTH_DIR=$(COLUMNS16_DIR)/synth \
+	$(MAKE) --no-print-directory route route-picture DESIGN_JSON=$(COLUMNS16_DESIGN) SYNTH_DIR=$(COLUMNS16_DIR)/synth \
 	  LAYOUT_NETLIST=$(COLUMNS16_DIR)/synth/$(DESIGN_TOP).v LAYOUT_DIR=$(COLUMNS16_DIR)/layout CORE_SITES= CORE_ROWS=
 
 signoff-16: route-16
