@@ -116,6 +116,26 @@ Each run of the flow on the full design has a record in this folder, named after
      - not routed
      - 6,161
      - 12,483
+   * - `columns16-2 <columns16-2.rst>`_
+     - f9c2bae, 16 lanes
+     - Sign-off, whole run, PASS
+     - +38.8
+     - 0
+     - +9.0 (FF)
+     - 4 at the first global route, 0 router markers
+     - 0 (80 of 396 windows)
+     - 7,603
+     - 12,810
+   * - `signoff-5 <signoff-5.rst>`_
+     - f9c2bae (32 lanes)
+     - Sign-off, whole run, PASS
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
    * - `signoff-4 <signoff-4.rst>`_
      - 294f898 (32 lanes)
      - Sign-off, whole run, PASS
@@ -139,4 +159,4 @@ Each run of the flow on the full design has a record in this folder, named after
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 
-`mutants-1 <mutants-1.rst>`_ and `drc-1 <drc-1.rst>`_ are not flow runs: the first traces the two mutants that survive the testbench, the second checks the layout rules on eight more draws of windows.
+`mutants-1 <mutants-1.rst>`_, `mutants-2 <mutants-2.rst>`_ and `drc-1 <drc-1.rst>`_ are not flow runs: the first two trace the mutants that survive the testbench, the third checks the layout rules on eight more draws of windows.
