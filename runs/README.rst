@@ -136,6 +136,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `eco-4 <eco-4.rst>`_
+     - f9c2bae, late kit
+     - ECO sign-off, recorded, 28 passed, frozen open
+     - +78.4
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
    * - `signoff-4 <signoff-4.rst>`_
      - 294f898 (32 lanes)
      - Sign-off, whole run, PASS
