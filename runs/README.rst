@@ -116,6 +116,26 @@ Each run of the flow on the full design has a record in this folder, named after
      - not routed
      - 6,161
      - 12,483
+   * - `signoff-4 <signoff-4.rst>`_
+     - 294f898 (32 lanes)
+     - Sign-off, whole run, PASS
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
+   * - `eco-3 <eco-3.rst>`_
+     - 294f898 (808315e), late kit
+     - ECO sign-off, recorded, 28 passed, frozen open
+     - +78.4
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
    * - `columns16-2 <columns16-2.rst>`_
      - f9c2bae, 16 lanes
      - Sign-off, whole run, PASS
@@ -146,20 +166,10 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
-   * - `signoff-4 <signoff-4.rst>`_
-     - 294f898 (32 lanes)
-     - Sign-off, whole run, PASS
+   * - `release-1 <release-1.rst>`_
+     - f9c2bae (32 lanes), at fdf734b
+     - Sign-off with the release bars, PASS
      - +81.3
-     - 0
-     - +12.1 (FF)
-     - 0
-     - 0 (83 of 414 windows)
-     - 8,715
-     - 12,810
-   * - `eco-3 <eco-3.rst>`_
-     - 294f898 (808315e), late kit
-     - ECO sign-off, recorded, 28 passed, frozen open
-     - +78.4
      - 0
      - +12.1 (FF)
      - 0

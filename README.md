@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, as `signoff-2` (commit f786938), `signoff-3` and `signoff-4` did before it with the same figures, and `make checks` passed on the same build. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below were first measured in the run that each row names and are repeated exactly by the later runs of the same kind (`runs/README.rst`).
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, as `signoff-2` (commit f786938), `signoff-3` and `signoff-4` did before it with the same figures, and `make checks` passed on the same build; `signoff run --release` on that build (`release-1`, commit fdf734b) passed too, with the same figures. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below were first measured in the run that each row names and are repeated exactly by the later runs of the same kind (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
