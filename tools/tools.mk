@@ -38,6 +38,9 @@ WRITE_EQUIV_JOB = python3 tools/eqcheck_job.py --threads $(THREAD_COUNT) --budge
 RUN_EQUIV = sh -c 'cd "$$(realpath "$$0")" && $(EQUIV_TOOL) --config job.yaml > "$$1" 2>&1; status=$$?; \
   tail -n 15 "$$1"; exit $$status'
 
+# Verdict of an equivalence job: $(EQUIV_VERDICT) FOLDER --expect equal|different
+EQUIV_VERDICT = python3 tools/eqcheck_verdict.py
+
 # Versions in use
 TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
 
