@@ -108,6 +108,31 @@ check-targets:
 check-views:
 	python3 tests/check_views.py --self-test $(VIEW_DIR)
 
+# Equivalence of the routed netlist against the RTL, with functional mode held (scan_en at 0). The
+# netlist is written from the routed database, which must exist: the database and the synthesized
+# netlist are taken as they are (make -o), so that the check starts no synthesis or layout run.
+EQUIV_FINAL_DIR ?= $(CHECK_DIR)/equiv_final
+EQUIV_BROKEN_DIR ?= $(CHECK_DIR)/equiv_broken
+equiv_built = $(MAKE) --no-print-directory -o $(1) -o $(SYNTH_NETLIST) $(2)/passed EQUIV_DIR=$(2) LAYOUT_LAST_DB=$(1)
+
+.PHONY: equiv-final
+equiv-final:
+	@test -f $(LAYOUT_DIR)/6_final.odb -a -f $(SYNTH_NETLIST) || { echo "equiv-final: $(LAYOUT_DIR)/6_final.odb or $(SYNTH_NETLIST) is missing"; exit 1; }
+	@rm -f $(EQUIV_FINAL_DIR)/passed
+	@$(call equiv_built,$(LAYOUT_DIR)/6_final.odb,$(EQUIV_FINAL_DIR))
+	@$(EQUIV_VERDICT) $(EQUIV_FINAL_DIR) --expect equal
+
+# Self-test: a copy of the routed netlist with one AND2 made an OR2 must be found different
+.PHONY: equiv-final-broken
+equiv-final-broken: equiv-final
+	@rm -rf $(EQUIV_BROKEN_DIR)
+	@mkdir -p $(EQUIV_BROKEN_DIR)
+	@python3 tests/equiv/break_netlist.py $(EQUIV_FINAL_DIR)/layout.v $(EQUIV_BROKEN_DIR)/changed.v
+	@if $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) $(EQUIV_BROKEN_DIR)/passed EQUIV_DIR=$(EQUIV_BROKEN_DIR) \
+	  EQUIV_NETLIST=$(EQUIV_BROKEN_DIR)/changed.v > $(EQUIV_BROKEN_DIR)/make.log 2>&1; then \
+	  echo "equiv-final-broken: the changed netlist passed, log in $(EQUIV_BROKEN_DIR)/make.log"; exit 1; fi
+	@$(EQUIV_VERDICT) $(EQUIV_BROKEN_DIR) --expect different
+
 # All own checks
 # Surviving mutant 5 (the y-axis fit's fit_q inverted) proved to change no output, with a self-test
 # in which the read alone is inverted and the proof must fail
@@ -116,4 +141,5 @@ mutant-proof:
 	$(RUN_MUTANT_PROOF) --out $(CHECK_DIR)/mutant_proof
 
 .PHONY: checks
-checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16
+checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
+  equiv-final equiv-final-broken

@@ -22,6 +22,7 @@ The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended 
 | Signal layers M1 to M7, pins on M4 and M6, supply on M8 and M9 | as specified | routing and floorplan checks passed | signoff-2, `make checks` |
 | DRC (no class beyond a stock block's) | none | passed (83 of 414 windows) | signoff-2 |
 | LVS | clean | passed | signoff-2 |
+| Routed netlist equal to the RTL (functional mode) | proved | proved in full by the project's own check; sign-off's `rtl` check leaves 1,006 of 34,184 points to random cycles | equiv-1, `make checks` |
 | Late kit: banned instances | 0 | 0 before and after | eco-2, `make eco-check` |
 | Late kit: setup and hold at +10% capacitance | >= 0 | +78.4 ps and +12.1 ps | eco-2 |
 | Late kit: static IR drop | <= 3% | 2.03% (estimate: typical-only macro power) | eco-2 |
@@ -32,7 +33,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py`, and the unit at 16 lanes through its own sign-off (`make signoff-16`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py`, the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
@@ -53,7 +54,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proof of surviving mutant 5, the bench at 16 lanes |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proof of surviving mutant 5, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test |
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
