@@ -25,7 +25,7 @@ Hand-off views
      - One session per corner with that corner's late kit Liberty alone, from the SDC without driving cells
    * - Netlist
      - ``dmvr.v``
-     - The ECO'd netlist, with the tap cells and without fill
+     - The ECO'd netlist, with the tap cells and without fill; the ECO'd database's netlist is proved equal to the RTL with ``scan_en`` at 0 by ``make equiv-eco`` (run ``equiv-1``)
    * - Parasitics
      - ``dmvr_slow.spef``, ``dmvr_fast.spef``
      - Extracted from the ECO'd database with the late kit's extraction rules
