@@ -18,4 +18,6 @@ Survivor 5, ``u_search.u_fit_y.fit_q`` inverted (``rtl/dmvr_error_surface.sv``, 
 Survivor 109, ``block_beats == 5'd0`` stuck at 0 in the logic of ``u_template.full_q`` (``rtl/dmvr_template.sv``, line 121)
     The mutant keeps a bank's full flag low for a block that has no neighbor beats. That flag is read in three places: ``load_begin``, which also needs ``needs_top`` and so a block with top beats; the setting of ``loaded_q``, which feeds only ``template_ready``; and the unit's ``template_full`` output, which the top leaves unconnected. ``template_ready`` is read only by the search controller in its template wait state, which it enters only when the block has a template (pass 3 enabled and a top or left part), and that is exactly the case in which ``block_beats`` is not zero. The end of the block clears the flag and ``loaded_q`` in both designs, so the next block starts from the same state.
 
+    A proof of the whole block was tried later with the equivalence tool, outside the repository: a copy of ``rtl/dmvr_template.sv`` with the line ``full_q[write_pointer_q] <= 1'b1;`` of the zero-beat branch removed (the mutant as the command describes it) was synthesized by the flow's synthesis script, and the tool compared that netlist with the unchanged RTL from a reset (``rst_n`` low for 4 cycles, ``scan_en`` at 0). It gave no answer within its 30-minute budget, both with the registers that no reset sets left free and with them starting equal in both designs ("no relation between the registers was found"). The same job on the unchanged synthesized netlist proved equivalence in about 5 minutes, so the job itself was sound. The survivor therefore still rests on the reasoning above.
+
 Both stay survivors in the sign-off count. Survivor 5 is proved equivalent at the unit's outputs by the project's own proof; survivor 109 rests on the reasoning above alone, because its difference shows at the template unit's outputs and is hidden only by how the search controller uses them, so a proof would need the whole top, which was not attempted.
