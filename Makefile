@@ -98,7 +98,7 @@ early: $(LAYOUT_PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
 
-signoff: route eco-gds eco-report
+signoff: route eco-gds eco-report eco-views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/dmvr
 	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
 	$(MAKE) --no-print-directory checks eco-check
