@@ -176,6 +176,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - 7e6142a (32 lanes), clean checkout
+     - make signoff from an empty build: PASS, ECO 28 passed with frozen open, own checks passed
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 

@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, as `signoff-2` (commit f786938), `signoff-3` and `signoff-4` did before it with the same figures, and `make checks` passed on the same build; `signoff run --release` on that build (`release-1`, commit fdf734b) passed too, with the same figures. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below were first measured in the run that each row names and are repeated exactly by the later runs of the same kind (`runs/README.rst`).
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, as `signoff-2` (commit f786938), `signoff-3` and `signoff-4` did before it with the same figures, and `make checks` passed on the same build; `signoff run --release` on that build (`release-1`, commit fdf734b) passed too, with the same figures. `make signoff` in a clean checkout of commit 7e6142a with an empty build folder rebuilt every result byte for byte and passed in 39 minutes (`rebuild-1`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The figures below were first measured in the run that each row names and are repeated exactly by the later runs of the same kind (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Open, each listed in `signoff/pending` where it has a key:
 
 - The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`), and `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template beat count of zero never read as zero, in the logic of `u_template.full_q`). Neither can change an output of the block, so no test can catch them, and the command could not prove this in its time. Survivor 5 is proved equivalent at its unit's outputs by the project's own miter proof (`make mutant-proof`, part of `make checks`, with a self-test that must fail); survivor 108 rests on reading the RTL alone, since a whole-block equivalence run from reset against the mutant gave no answer within 30 minutes, twice (`runs/mutants-1.rst`). The first 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 (the column step of lane half 1) sits in logic that the 16-lane unit never reads, which rests on reading the netlist and on two simulations (`runs/mutants-2.rst`). The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
-- Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed, and a build on another machine is not compared.
+- Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), and so did two clean checkouts of commits aa1fef5 and 7e6142a, GDS, ECO and timing views included (`runs/rebuild-1.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed, and a build on another machine is not compared.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - The DRC deck runs on 83 of the die's 414 windows in each run. Nine draws (the default and seeds 2 to 9) all passed with no violation (`runs/drc-1.rst`), but the draws may overlap and their union was not counted, so the whole die is not known to be clean.
 
