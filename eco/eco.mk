@@ -101,6 +101,11 @@ eco-check:
 eco-signoff:
 	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
 
+# Frozen ports, netlist, logic and clock tree, judged by sign-off against the signed layout's netlist
+# The ECO's own configuration names the signed DEF as its start, which the command refuses while the ECO's layout equals it.
+eco-frozen-netlist:
+	signoff run signoff/dmvr_eco_netlist.toml --only frozen --out $(SIGNOFF_DIR)/dmvr_eco_netlist
+
 # Equivalence of the ECO's netlist against the RTL, as for the signed layout (tests/checks.mk)
 .PHONY: equiv-eco
 equiv-eco:
@@ -109,7 +114,7 @@ equiv-eco:
 	@$(call equiv_built,$(ECO_DIR)/7_eco.odb,$(CHECK_DIR)/equiv_eco)
 	@$(EQUIV_VERDICT) $(CHECK_DIR)/equiv_eco --expect equal
 
-.PHONY: late-kit eco eco-gds eco-report eco-views eco-check eco-signoff
+.PHONY: late-kit eco eco-gds eco-report eco-views eco-check eco-signoff eco-frozen-netlist
 late-kit: $(LATE_KIT_FILES)
 eco: $(ECO_FILES)
 eco-gds: $(ECO_DIR)/7_eco.gds

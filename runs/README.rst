@@ -186,6 +186,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `eco-5 <eco-5.rst>`_
+     - f9c2bae, late kit
+     - ECO frozen check again (open), and the frozen netlist by sign-off (0 changes)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 
