@@ -46,3 +46,9 @@ TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOO
 
 # Proof that surviving mutant 5 changes no output: $(RUN_MUTANT_PROOF) --out FOLDER
 RUN_MUTANT_PROOF = python3 tools/mutant_proof.py --rtl rtl
+
+# Proof that surviving mutant 108 changes no output of the block: $(RUN_MUTANT_PROOF_TEMPLATE) --out FOLDER
+RUN_MUTANT_PROOF_TEMPLATE = python3 tools/mutant_proof_template.py --rtl rtl
+
+# Proof that surviving mutant 21 of the 16-lane build changes no output: $(RUN_MUTANT_PROOF_LANES) --out FOLDER
+RUN_MUTANT_PROOF_LANES = python3 tools/mutant_proof_lanes.py --rtl rtl
