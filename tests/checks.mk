@@ -133,13 +133,16 @@ equiv-final-broken: equiv-final
 	  echo "equiv-final-broken: the changed netlist passed, log in $(EQUIV_BROKEN_DIR)/make.log"; exit 1; fi
 	@$(EQUIV_VERDICT) $(EQUIV_BROKEN_DIR) --expect different
 
-# All own checks
-# Surviving mutant 5 (the y-axis fit's fit_q inverted) proved to change no output, with a self-test
-# in which the read alone is inverted and the proof must fail
+# Surviving mutants proved to change no output, each with self-tests that must fail
+# Mutant 5 is the y-axis fit's fit_q inverted, 108 the template's full flag not set for a block without
+# beats, and 21 a column step constant of the 16-lane build.
 .PHONY: mutant-proof
 mutant-proof:
 	$(RUN_MUTANT_PROOF) --out $(CHECK_DIR)/mutant_proof
+	$(RUN_MUTANT_PROOF_TEMPLATE) --out $(CHECK_DIR)/mutant_proof_template
+	$(RUN_MUTANT_PROOF_LANES) --out $(CHECK_DIR)/mutant_proof_lanes
 
+# All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
   equiv-final equiv-final-broken
