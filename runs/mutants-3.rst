@@ -38,4 +38,13 @@ The last self-test fails in the induction step, not by a trace from the start st
 
 Both proofs cut the clock gates and the SRAMs. Each pair reads one shared free value, and the proof shows that both designs drive the same pins into them in every cycle. What stays assumed is that a clock gate passes or blocks whole clock edges and that an SRAM's output follows from its pin history and equal start contents.
 
-The base case of every part starts from all registers at zero. For survivor 21 the induction step holds from any state in which the pairs are equal, so the result extends to any start state that both designs share, but that step of the argument was not run through the tool. For survivor 108 the second part rests on invariants of the search controller and the command decoder that a reset sets up. The proof does not cover an arbitrary power-up state followed by a reset, in which the two designs could part in registers without a reset during the cycles before the reset reaches the units. That case is not proved.
+The base case of every part above starts from all registers at zero. For survivor 21 the induction step holds from any state in which the pairs are equal, so the result extends to any start state that both designs share, but that step of the argument was not run through the tool.
+
+For survivor 108, ``make mutant-proof-reset`` runs three more parts from a free start, equal in both copies, with ``rst_n`` low in the first cycle and free after, and a phase monitor as the one register given an init value. It passed on commit 22b3eba in 413 seconds. All three parts hold. Before the reset reaches the units, the template pair differs only in its full flags (and then its loaded flag and load counter), with ``nbr_ready``, the lanes and the macro pins equal. Once the unit resets have been taken, the invariants of the search controller and the command decoder hold, and the two search controllers are equal except in the registers written at the start of a walk. Four more self-tests must fail and do::
+
+    mutant_proof_template: self-test, reset scope, full flag set at every block start: caught
+    mutant_proof_template: self-test, reset scope, the pair equal before the reset: refuted
+    mutant_proof_template: self-test, reset scope, wait invariants while the unit reset is high: refuted
+    mutant_proof_template: self-test, reset scope, walk registers equal once settled: refuted
+
+The last of these is a real trace, not an artefact. If the search controller sits in its template wait state when ``rst_n`` falls, the two designs can see different ``template_ready`` in the cycle before the unit reset arrives, so one starts a walk and the other does not. The walk registers have no reset, so they can differ until the next walk starts, and with them ``op_s`` while its valid bit is low, ``mean_shift`` and the row addresses while they are not read. No proof shows that the cost engine, the window or the template lanes under a second reset ignore them. Survivor 108 is therefore proved from a start at zero, and not from an arbitrary power-up state followed by a reset. That case stays open.

@@ -142,6 +142,11 @@ mutant-proof:
 	$(RUN_MUTANT_PROOF_TEMPLATE) --out $(CHECK_DIR)/mutant_proof_template
 	$(RUN_MUTANT_PROOF_LANES) --out $(CHECK_DIR)/mutant_proof_lanes
 
+# Survivor 108 from a free start through the reset, which stays open (runs/mutants-3.rst)
+.PHONY: mutant-proof-reset
+mutant-proof-reset:
+	$(RUN_MUTANT_PROOF_TEMPLATE) --reset-scope --out $(CHECK_DIR)/mutant_proof_reset
+
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
