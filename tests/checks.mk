@@ -147,6 +147,40 @@ mutant-proof:
 mutant-proof-reset:
 	$(RUN_MUTANT_PROOF_TEMPLATE) --reset-scope --out $(CHECK_DIR)/mutant_proof_reset
 
+# Windows of the die that sign-off's DRC draws have covered. Each run checks a sample of the windows;
+# make drc-draws runs the drc check alone with the seeds of DRC_SEEDS, each into its own folder, and
+# make drc-windows counts the windows that the whole run and those draws covered. The script needs
+# Python with the klayout module ($(PYTHON_EXE)).
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+DRC_DRAWS ?= $(SIGNOFF_DIR)/dmvr $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/drc_seed$(seed))
+DRC_WINDOWS_DIR ?= $(CHECK_DIR)/drc_windows
+DRC_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: drc-draws
+drc-draws:
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREAD_COUNT) --out $(SIGNOFF_DIR)/drc_seed$$seed \
+	    > $(SIGNOFF_DIR)/drc_seed$$seed.log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_DIR)/drc_seed$$seed.log; \
+	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_DIR)/drc_seed$$seed.log || exit 1; done
+
+.PHONY: drc-windows drc-windows-broken
+drc-windows:
+	@test -n "$(DRC_PYTHON)" || { echo "drc-windows: PYTHON_EXE is not set"; exit 1; }
+	$(DRC_PYTHON) tests/drc_windows.py $(DRC_DRAWS)
+
+# Bad input: a copy of one draw in which one clip stands in for another must fail
+drc-windows-broken:
+	@test -n "$(DRC_PYTHON)" || { echo "drc-windows: PYTHON_EXE is not set"; exit 1; }
+	@rm -rf $(DRC_WINDOWS_DIR)/broken && mkdir -p $(DRC_WINDOWS_DIR)/broken/drc
+	@draw=$(firstword $(DRC_DRAWS)); test -n "$$draw" || { echo "drc-windows: no draw to copy"; exit 1; }; \
+	  cp $$draw/report.json $(DRC_WINDOWS_DIR)/broken/ && \
+	  for clip in $$draw/drc/window*.gds; do ln -s $$(realpath $$clip) $(DRC_WINDOWS_DIR)/broken/drc/; done && \
+	  ln -sfn $$(realpath $$draw/drc/window0.gds) $(DRC_WINDOWS_DIR)/broken/drc/window1.gds
+	@if $(DRC_PYTHON) tests/drc_windows.py $(DRC_WINDOWS_DIR)/broken > $(DRC_WINDOWS_DIR)/broken.log; then \
+	  cat $(DRC_WINDOWS_DIR)/broken.log; echo "drc-windows: FAIL: the copy with a repeated clip passed"; exit 1; fi
+	@grep -E '^drc_windows: FAIL  .*distinct windows' $(DRC_WINDOWS_DIR)/broken.log
+	@echo "drc-windows: the copy with a repeated clip fails, as it must"
+
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
