@@ -354,6 +354,10 @@ class Netlist:
                     raise ProofError(f"register bit {bit} carries no name of either top")
                 side, name, index = where
                 flops[side][(name, index)] = (cell, position, bit)
+        return self.merge_flops(flops, designated)
+
+    def merge_flops(self, flops, designated):
+        """Merge the paired register bits of both tops, given by side and by name and index."""
         if flops["gold"].keys() != flops["copy"].keys():
             missing = sorted(flops["gold"].keys() ^ flops["copy"].keys())[:4]
             raise ProofError(f"the register bits of the two tops do not pair up, for example {missing}")

@@ -52,3 +52,6 @@ RUN_MUTANT_PROOF_TEMPLATE = python3 tools/mutant_proof_template.py --rtl rtl
 
 # Proof that surviving mutant 21 of the 16-lane build changes no output: $(RUN_MUTANT_PROOF_LANES) --out FOLDER
 RUN_MUTANT_PROOF_LANES = python3 tools/mutant_proof_lanes.py --rtl rtl
+
+# Survivor 108 on both whole tops from a free start through the reset: $(RUN_MUTANT_PROOF_RESET) --out FOLDER
+RUN_MUTANT_PROOF_RESET = python3 tools/mutant_proof_reset.py --rtl rtl --timeout 3000
