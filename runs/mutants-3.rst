@@ -48,3 +48,5 @@ For survivor 108, ``make mutant-proof-reset`` runs three more parts from a free 
     mutant_proof_template: self-test, reset scope, walk registers equal once settled: refuted
 
 The last of these is a real trace, not an artefact. If the search controller sits in its template wait state when ``rst_n`` falls, the two designs can see different ``template_ready`` in the cycle before the unit reset arrives, so one starts a walk and the other does not. The walk registers have no reset, so they can differ until the next walk starts, and with them ``op_s`` while its valid bit is low, ``mean_shift`` and the row addresses while they are not read. No proof shows that the cost engine, the window or the template lanes under a second reset ignore them. Survivor 108 is therefore proved from a start at zero, and not from an arbitrary power-up state followed by a reset. That case stays open.
+
+`mutants-4 <mutants-4.rst>`_ takes this case on the whole block and proves it.

@@ -181,6 +181,13 @@ drc-windows-broken:
 	@grep -E '^drc_windows: FAIL  .*distinct windows' $(DRC_WINDOWS_DIR)/broken.log
 	@echo "drc-windows: the copy with a repeated clip fails, as it must"
 
+# Survivor 108 on both whole tops from a free start through the reset (tools/mutant_proof_reset.py),
+# with its two self-tests. It takes about 50 minutes and is kept out of make checks for that time
+# (runs/mutants-4.rst).
+.PHONY: mutant-proof-top-reset
+mutant-proof-top-reset:
+	$(RUN_MUTANT_PROOF_RESET) --out $(CHECK_DIR)/mutant_proof_top_reset
+
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
