@@ -32,7 +32,12 @@ Self-tests
 
     The first holds the walk registers equal once settled; the second is the copy that sets the full flag at every block start, whose outputs differ (`mutants-3 <mutants-3.rst>`_ caught it from the start at zero). A failure in the induction step shows only that the proof does not close on that input, not a trace from the start. Traces from the start were tried first, with a base case of up to eight cycles on both whole tops: after 47 minutes each had reached three cycles, and they were stopped. That the walk registers do part from the start is shown on the search controller alone by the self-test ``read-reset-walk`` of `mutants-3 <mutants-3.rst>`_.
 
-    ``make mutant-proof-top-reset`` runs the proof and both self-tests in turn (about 50 minutes on one thread each). The three results above come from separate runs of the script. The whole target, run on commit 2b104c3, proved the mutant again with the committed script (``mutant: proved, induction length 1, 2407 s``); its two self-tests were still running when this record was written, and their result in that run is not recorded.
+    ``make mutant-proof-top-reset`` runs the proof and both self-tests in turn (about 50 minutes on one thread each). The three results above come from separate runs of the script. The whole target, run on commit 2b104c3, passed in 3,171 seconds::
+
+    mutant_proof_reset: mutant: proved, induction length 1, 2407 s
+    mutant_proof_reset: self-test, walk registers equal once settled: refuted in the induction step, as it must be
+    mutant_proof_reset: self-test, full flag set at every block start: refuted in the induction step, as it must be
+    mutant_proof_reset: PASS  survivor 108 changes no output of dmvr from a free start through the reset (3171 s)
 
 What stays assumed
     The two tops start from the same state; a clock gate passes or blocks whole clock edges as its latched enable says; an SRAM's output follows from its pin history and equal start contents, as the behavioural model has it. The proof is of the RTL, not of the netlist.
