@@ -181,6 +181,35 @@ drc-windows-broken:
 	@grep -E '^drc_windows: FAIL  .*distinct windows' $(DRC_WINDOWS_DIR)/broken.log
 	@echo "drc-windows: the copy with a repeated clip fails, as it must"
 
+# The kit's DRC deck on every window of the die, one clip at a time (tests/drc_tiles.py), for the
+# windows that sign-off's draws leave out. The rules that stock blocks break are read from the sign-off
+# runs in DRC_DRAWS. DRC_TILE_JOBS runs go side by side, one thread each. About an hour on 12 cores.
+# The latch-up rule is held by its own condition on the whole die (see the script).
+DRC_TILES_DIR ?= $(CHECK_DIR)/drc_tiles
+DRC_TILE_JOBS ?= 12
+DRC_TILES_GDS ?= $(LAYOUT_DIR)/6_final.gds
+DRC_TILES_ARGS = --gds $(DRC_TILES_GDS) --deck $(KIT_DIR)/drc/asap7.lydrc --lef $(KIT_MACRO_LEF) \
+  --stock $(DRC_DRAWS) --jobs $(DRC_TILE_JOBS)
+
+.PHONY: drc-tiles drc-tiles-broken
+drc-tiles:
+	@test -n "$(DRC_PYTHON)" || { echo "drc-tiles: PYTHON_EXE is not set"; exit 1; }
+	@rm -rf $(DRC_TILES_DIR)/all
+	$(DRC_PYTHON) tests/drc_tiles.py $(DRC_TILES_ARGS) --out $(DRC_TILES_DIR)/all
+
+# Bad input: an M2 sliver narrower than the rule, drawn into a window that no draw covered, and the taps
+# near it left out of the latch-up condition: both must fail
+drc-tiles-broken:
+	@test -n "$(DRC_PYTHON)" || { echo "drc-tiles: PYTHON_EXE is not set"; exit 1; }
+	@rm -rf $(DRC_TILES_DIR)/broken
+	@if $(DRC_PYTHON) tests/drc_tiles.py $(DRC_TILES_ARGS) --windows 0,1 --spoil 0,1 --out $(DRC_TILES_DIR)/broken \
+	    > $(DRC_TILES_DIR)/broken.log; then \
+	  cat $(DRC_TILES_DIR)/broken.log; echo "drc-tiles: FAIL: the layout with the sliver passed"; exit 1; fi
+	@cat $(DRC_TILES_DIR)/broken.log
+	@grep -E '^drc_tiles: rule M2\.W\.1: ' $(DRC_TILES_DIR)/broken.log
+	@grep -E '^drc_tiles: rule ACTIVE\.LUP\.1: ' $(DRC_TILES_DIR)/broken.log
+	@echo "drc-tiles: the layout with the sliver and without those taps fails, as it must"
+
 # Survivor 108 on both whole tops from a free start through the reset (tools/mutant_proof_reset.py),
 # with its two self-tests. It takes about 50 minutes and is kept out of make checks for that time
 # (runs/mutants-4.rst).
