@@ -13,7 +13,7 @@ How it works
 
     The latch-up rule ACTIVE.LUP.1 sizes every device's active by 30 um, merges the result and marks each merged region that holds no substrate tap. A clip of 14 um without a tap column shows every device in it, so the rule is left out of the clip runs. Run alone on the whole die, in the deck's hierarchical mode and in its flat mode, it had not ended after 90 minutes (its merge held 14 to 20 GB), and both runs were stopped. The script holds the whole die to a condition that implies the rule instead: every device active has a tap of its kind (the rule's own layers: for n devices, active under pselect outside nwell; for p devices, active under nselect inside nwell) within 30 um in Euclidean distance of one rectangle of that active. Then each sized device reaches a tap, each merged region holds one, and the rule marks nothing. The condition is stricter than the rule; it took 168 s.
 
-    The rules that stock blocks break too are not judged, as in sign-off. The script reads them from the fifteen sign-off draws of `drc-2 <drc-2.rst>`_ (the markers listed in each passing run's ``drc/violations.txt``, 13 rules, each draw's count held to its note). A marker of any other rule fails the run, as do a window whose deck run does not end or leaves no report, a report that does not parse, and a marker whose rule or place cannot be read.
+    The rules that stock blocks break too are not judged, as in sign-off. The script reads them from the fifteen sign-off draws of `drc-2 <drc-2.rst>`_ (the markers listed in each passing run's ``drc/violations.txt``, 13 rules, each draw's count held to its note). Every one of the fifteen lists the same 13 rules, so ``make drc-tiles`` now reads them from the whole run alone (``DRC_TILES_STOCK``, the run that ``make signoff`` makes), which gives the same list. A marker of any other rule fails the run, as do a window whose deck run does not end or leaves no report, a report that does not parse, and a marker whose rule or place cannot be read.
 
 Result (``make drc-tiles``)::
 

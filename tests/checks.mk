@@ -183,13 +183,15 @@ drc-windows-broken:
 
 # The kit's DRC deck on every window of the die, one clip at a time (tests/drc_tiles.py), for the
 # windows that sign-off's draws leave out. The rules that stock blocks break are read from the sign-off
-# runs in DRC_DRAWS. DRC_TILE_JOBS runs go side by side, one thread each. About an hour on 12 cores.
+# runs in DRC_TILES_STOCK: by default the whole run that make signoff makes, whose 13 rules are those of
+# every seeded draw too. DRC_TILE_JOBS runs go side by side, one thread each. About 40 minutes on 12 cores.
 # The latch-up rule is held by its own condition on the whole die (see the script).
 DRC_TILES_DIR ?= $(CHECK_DIR)/drc_tiles
 DRC_TILE_JOBS ?= 12
 DRC_TILES_GDS ?= $(LAYOUT_DIR)/6_final.gds
+DRC_TILES_STOCK ?= $(SIGNOFF_DIR)/dmvr
 DRC_TILES_ARGS = --gds $(DRC_TILES_GDS) --deck $(KIT_DIR)/drc/asap7.lydrc --lef $(KIT_MACRO_LEF) \
-  --stock $(DRC_DRAWS) --jobs $(DRC_TILE_JOBS)
+  --stock $(DRC_TILES_STOCK) --jobs $(DRC_TILE_JOBS)
 
 .PHONY: drc-tiles drc-tiles-broken
 drc-tiles:
@@ -220,4 +222,4 @@ mutant-proof-top-reset:
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
-  equiv-final equiv-final-broken
+  equiv-final equiv-final-broken drc-tiles-broken

@@ -54,9 +54,9 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, and the self-test of `make drc-tiles` |
 | `make drc-draws`, `make drc-windows` | Sign-off's drc check alone on the seeds of `DRC_SEEDS`, and the count of die windows that those draws and the whole run covered, with its self-test `make drc-windows-broken` |
-| `make drc-tiles` | The kit's DRC deck on every window of the die, one clip each, with the latch-up condition on the whole die (about 40 minutes on 12 cores, after `make drc-draws`), with its self-test `make drc-tiles-broken` |
+| `make drc-tiles` | The kit's DRC deck on every window of the die, one clip each, with the latch-up condition on the whole die (about 40 minutes on 12 cores, after `make signoff`), with its self-test `make drc-tiles-broken`, which `make checks` runs |
 | `make mutant-proof-reset` | The parts of survivor 108's proof from a free start through the reset, run on the units (`runs/mutants-3.rst`) |
 | `make mutant-proof-top-reset` | The proof of surviving mutant 108 on both whole tops from a free start through the reset, with its self-tests (`runs/mutants-4.rst`, about 50 minutes) |
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make eco-frozen-netlist`, `make checks` and `make eco-check` |
