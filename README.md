@@ -49,7 +49,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the bench at 16 lanes, the proofs of the surviving mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check (6 of 6 steps passed in about 19 minutes from a clean clone of commit 2f3a2b8 with an empty `HOME`) |
+| `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the bench at 16 lanes, the proofs of the surviving mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check (6 of 6 steps passed in 16 minutes from a clean clone of commit a8f8f38 with an empty `HOME`) |
 | `make bench` | Every testbench run on the RTL |
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
