@@ -204,6 +204,7 @@ drc-tiles:
 drc-tiles-broken:
 	@test -n "$(DRC_PYTHON)" || { echo "drc-tiles: PYTHON_EXE is not set"; exit 1; }
 	@rm -rf $(DRC_TILES_DIR)/broken
+	@mkdir -p $(DRC_TILES_DIR)
 	@if $(DRC_PYTHON) tests/drc_tiles.py $(DRC_TILES_ARGS) --windows 0,1 --spoil 0,1 --out $(DRC_TILES_DIR)/broken \
 	    > $(DRC_TILES_DIR)/broken.log; then \
 	  cat $(DRC_TILES_DIR)/broken.log; echo "drc-tiles: FAIL: the layout with the sliver passed"; exit 1; fi
@@ -219,7 +220,35 @@ drc-tiles-broken:
 mutant-proof-top-reset:
 	$(RUN_MUTANT_PROOF_RESET) --out $(CHECK_DIR)/mutant_proof_top_reset
 
+# Build manifest: the SHA-256 of the synthesized netlist, every layout database from global placement on,
+# the routed netlist, parasitics and GDS, and the ECO's layout and hand-off views. make manifest writes
+# runs/manifest.sha256 from a build; make manifest-check compares a build with it, file by file, so that
+# a build on another machine or with other tool versions shows where it parts from the recorded one.
+MANIFEST ?= runs/manifest.sha256
+MANIFEST_FILES = $(SYNTH_DIR)/dmvr.v \
+  $(addprefix $(LAYOUT_DIR)/,3_gpl.odb 4_dpl.odb 5_1_cts.odb 5_2_grt.odb 5_3_route.odb 6_final.odb 6_final.def \
+    6_final.v 6_final_slow.spef 6_final_fast.spef 6_final.gds) \
+  $(addprefix $(ECO_DIR)/,7_eco.odb 7_eco.def 7_eco.v 7_eco_slow.spef 7_eco.gds) \
+  $(addprefix $(ECO_VIEW_DIR)/,$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib))
+
+.PHONY: manifest manifest-check manifest-check-broken
+manifest:
+	python3 tests/check_manifest.py --write --manifest $(MANIFEST) \
+	  --note "Results of make signoff, built from commit $$(git rev-parse --short HEAD)" $(MANIFEST_FILES)
+
+manifest-check:
+	python3 tests/check_manifest.py --manifest $(MANIFEST)
+
+# Bad input: the manifest with its first digest altered must fail
+manifest-check-broken:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 tests/check_manifest.py --manifest $(MANIFEST) --spoil 0 > $(CHECK_DIR)/manifest_broken.log; then \
+	  cat $(CHECK_DIR)/manifest_broken.log; echo "check_manifest: FAIL: the spoiled manifest passed"; exit 1; fi
+	@cat $(CHECK_DIR)/manifest_broken.log
+	@grep -qE '^check_manifest: FAIL  1 faults$$' $(CHECK_DIR)/manifest_broken.log
+	@echo "check_manifest: the spoiled manifest fails, as it must"
+
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
-  equiv-final equiv-final-broken drc-tiles-broken
+  equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken
