@@ -9,7 +9,7 @@ CLEAN_DIRS += $(LAYOUT_DIR)
 # Pictures are drawn from the DEF in a separate session, since the stage databases are the router's own
 # format, and kept small in 16 colors.
 RUN_LAYOUT_PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-SHRINK_PICTURE ?= convert "$$0" -colors 16 "PNG8:$$1"
+SHRINK_PICTURE ?= convert "$$0" -colors 16 -define png:exclude-chunks=date,time "PNG8:$$1"
 
 LAYOUT_KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(KIT_DIR)/openRoad/make_tracks.tcl
 LAYOUT_TIMING_FILES = $(DESIGN_SDC) $(KIT_LIB_SLOW) $(KIT_RC)
