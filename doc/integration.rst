@@ -36,6 +36,8 @@ Hand-off views
      - ``dmvr_pins.csv``
      - Written from the ECO'd database: name, layer, edge, position from north to south
 
+The layout, abstract, timing models, netlist and slow parasitics are copies of build results whose SHA-256 digests are listed in ``runs/manifest.sha256``. After you rebuild, ``make manifest-check`` tells you whether your files are exactly those of the recorded build, and names each one that differs.
+
 Pin order
 ---------
 

@@ -196,6 +196,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - not measured
      - not measured
      - not measured
+   * - `rebuild-2 <rebuild-2.rst>`_
+     - 996efb0 and 4b9d280 (32 lanes), machine named, empty build
+     - make signoff from an empty build: PASS, ECO 29 passed with frozen open, own checks passed; digests in runs/manifest.sha256
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 
