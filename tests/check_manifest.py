@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Build manifest: the SHA-256 of each result that a build writes, written or compared.
-
-With --write, the digest of every listed file goes into the manifest, under a header that names
-this script as its generator. Without it, every line of the manifest must read '<64 hex digits>
-<path>' or be a comment, every file must exist, and every digest must equal the file's; anything
-else fails, an unparsed line too. With --spoil N, the Nth digest is altered before the comparison,
-and the check must fail (the self-test).
-"""
+"""Build manifest check"""
 
 import argparse
 import hashlib
@@ -77,6 +70,7 @@ def compare(manifest, spoil):
     return faults
 
 
+# Write with --write, else compare; --spoil N alters the Nth digest first and must fail
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--manifest", required=True, help="manifest file")

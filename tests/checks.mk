@@ -248,7 +248,55 @@ manifest-check-broken:
 	@grep -qE '^check_manifest: FAIL  1 faults$$' $(CHECK_DIR)/manifest_broken.log
 	@echo "check_manifest: the spoiled manifest fails, as it must"
 
+# Timing models against the netlist view
+# A harness puts a register beyond every port of the ECO'd block, and each corner is timed in a session of
+# its own, once with the block's timing model and once with its netlist and parasitics. The model may
+# show at most MODEL_TIMING_ALLOW ps more slack than the netlist view at any port, in setup or in hold.
+MODEL_TIMING_DIR ?= $(CHECK_DIR)/model_timing
+MODEL_TIMING_ALLOW ?= 5
+TIME_PORTS = sta -no_init -no_splash -exit tests/model_timing/time_ports.tcl
+
+# Time one view: $(call time_ports,CORNER,LIBRARIES,VIEW,MODEL_DERATE,TABLE)
+define time_ports
+TIMING_LIBS="$(2)" BLOCK_VIEW=$(3) BLOCK_MODEL=$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(1).lib BLOCK_NETLIST=$(ECO_DIR)/7_eco.v \
+  BLOCK_SPEF=$(ECO_DIR)/7_eco_$(1).spef PORT_LOADS=$(MODEL_TIMING_DIR)/port_loads_$(1).tcl \
+  HARNESS=$(MODEL_TIMING_DIR)/harness.v MODEL_DERATE=$(4) PORT_SLACKS=$(MODEL_TIMING_DIR)/$(5).csv \
+  $(TIME_PORTS) > $(MODEL_TIMING_DIR)/$(5).log 2>&1 || { tail -n 20 $(MODEL_TIMING_DIR)/$(5).log; exit 1; }; \
+grep '^time_ports: ' $(MODEL_TIMING_DIR)/$(5).log
+endef
+
+.PHONY: model-timing model-timing-broken
+model-timing:
+	@rm -rf $(MODEL_TIMING_DIR)
+	@mkdir -p $(MODEL_TIMING_DIR)
+	@python3 tests/model_timing/harness.py --netlist $(ECO_DIR)/7_eco.v --out $(MODEL_TIMING_DIR)/harness.v
+	@for corner in slow fast; do \
+	  python3 tests/model_timing/port_loads.py --spef $(ECO_DIR)/7_eco_$$corner.spef --harness $(MODEL_TIMING_DIR)/harness.v \
+	    --out $(MODEL_TIMING_DIR)/port_loads_$$corner.tcl || exit 1; done
+	@echo "model_timing: slow corner, netlist view and model"
+	@$(call time_ports,slow,$(LATE_LIB_SLOW),netlist,on,netlist_slow)
+	@$(call time_ports,slow,$(LATE_LIB_SLOW),model,on,model_slow)
+	@echo "model_timing: fast corner, netlist view and model"
+	@$(call time_ports,fast,$(LATE_LIB_FAST),netlist,on,netlist_fast)
+	@$(call time_ports,fast,$(LATE_LIB_FAST),model,on,model_fast)
+	@status=0; for corner in slow fast; do \
+	  python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_$$corner.csv \
+	    --model $(MODEL_TIMING_DIR)/model_$$corner.csv --allow $(MODEL_TIMING_ALLOW) --label $$corner || status=1; done; \
+	exit $$status
+
+# Bad input: the model timed without the 5% derate on its own arcs, which counts the block's clock tree
+# and output paths too fast, must fail against the netlist view of make model-timing
+model-timing-broken:
+	@$(call time_ports,slow,$(LATE_LIB_SLOW),model,off,broken_slow)
+	@if python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_slow.csv \
+	    --model $(MODEL_TIMING_DIR)/broken_slow.csv --allow $(MODEL_TIMING_ALLOW) --label "slow, model underated" \
+	    > $(MODEL_TIMING_DIR)/broken.log; then \
+	  cat $(MODEL_TIMING_DIR)/broken.log; echo "model_timing: FAIL: the underated model passed"; exit 1; fi
+	@cat $(MODEL_TIMING_DIR)/broken.log
+	@grep -q 'above the allowance' $(MODEL_TIMING_DIR)/broken.log
+	@echo "model_timing: the underated model fails, as it must"
+
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
-  equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken
+  equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken model-timing model-timing-broken

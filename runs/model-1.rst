@@ -1,0 +1,62 @@
+Model 1: the hand-off timing models against the netlist view
+============================================================
+
+The decoder top will time the block with its Liberty models, so the models were timed against the block's own netlist and parasitics at every port. ``make model-timing`` builds a harness that puts one DFFHQNx1 beyond every port of the ECO'd block (405 launch flops on the inputs, 116 capture flops on the outputs), clocked at the clock pin with no tree of its own, with ``scan_en`` held at 0. Each corner is timed in a session of its own with the late kit's Liberty, once with the model (``dmvr_slow.lib``, ``dmvr_fast.lib``) and once with the ECO'd netlist and its SPEF read under the instance, with the clock, uncertainties and derates of the functional mode. ``tests/model_timing/compare.py`` then compares the worst setup and hold slack through each port pin. The model may show at most 5 ps more slack than the netlist view. The run was made on the build of `rebuild-2 <rebuild-2.rst>`_ (commit 4b9d280).
+
+First attempt
+    Without loads on the harness nets, the model showed up to 23.12 ps more hold slack than the netlist view at the slow corner (``ref_valid``, model -105.42 ps, netlist -128.54 ps) and up to 26.94 ps less setup slack. In the netlist view the launch flop of ``ref_valid`` drove 0.94 fF, and in the model view 4.35 fF, the model's pin capacitance. The block's SPEF gives the port net ``ref_valid`` 3.4151 fF of wire, but the timer did not use it: the parasitics read under the instance belong to the block's net, and the timer looks them up on the harness net that drives it. The same held for the output nets. ``tests/model_timing/port_loads.py`` now reads each port net's capacitance from the block's SPEF and sets it as a lumped load on the harness net. The wire's resistance is left out; the largest product of a port net's resistance and capacitance is 1.74 ps, which bounds the delay that this leaves out.
+
+Result, with the loads::
+
+    model_timing: slow: inputs setup: model minus netlist +0.65 (ref_valid) to +1.56 ps (cmd_data[27]), 401 pins, within the allowance
+    model_timing: slow: inputs hold: model minus netlist -7.04 (cmd_data[52]) to -1.40 ps (scan_in[7]), 401 pins, within the allowance
+    model_timing: slow: outputs setup: model minus netlist -3.50 (scan_out[7]) to -2.32 ps (mv_data[42]), 114 pins, within the allowance
+    model_timing: slow: outputs hold: model minus netlist +1.43 (mv_data[51]) to +2.33 ps (scan_out[7]), 114 pins, within the allowance
+    model_timing: fast: inputs setup: model minus netlist +0.88 (ref_valid) to +1.75 ps (rst_n), 401 pins, within the allowance
+    model_timing: fast: inputs hold: model minus netlist -4.62 (cmd_data[52]) to -1.71 ps (scan_in[3]), 401 pins, within the allowance
+    model_timing: fast: outputs setup: model minus netlist -4.22 (mv_data[28]) to -2.43 ps (mv_data[20]), 114 pins, within the allowance
+    model_timing: fast: outputs hold: model minus netlist +1.82 (mv_data[10]) to +3.33 ps (scan_out[7]), 114 pins, within the allowance
+    model_timing: fast: no path in either view through cmd_data[36], cmd_data[37], cmd_data[38], cmd_data[39], mv_data[0], mv_data[1]
+    model_timing: fast: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model minus netlist view, ps
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - SS, no loads on the port nets (first attempt)
+     - -26.94 to -0.44
+     - -5.11 to +23.12
+     - -4.99 to -2.74
+     - +1.83 to +4.96
+   * - SS
+     - +0.65 to +1.56
+     - -7.04 to -1.40
+     - -3.50 to -2.32
+     - +1.43 to +2.33
+   * - FF
+     - +0.88 to +1.75
+     - -4.62 to -1.71
+     - -4.22 to -2.43
+     - +1.82 to +3.33
+   * - SS, model without the derate
+     - +0.65 to +1.56
+     - -7.04 to -1.40
+     - +15.71 to +22.89
+     - +18.99 to +26.51
+   * - FF, model without the derate
+     - +0.88 to +1.75
+     - -4.62 to -1.71
+     - +6.68 to +11.89
+     - +12.20 to +16.89
+
+Reading
+    The models follow the netlist view within 3.33 ps in the optimistic direction, so the top can time the block with them if it keeps 5 ps of hold margin at the block's ports (``doc/integration.rst``, Timing). The models carry delays without on-chip variation: timed with the 5% derate on their own arcs, as on every other cell, they agree with the netlist view; timed without it, the outputs show up to 27 ps too much slack. ``make model-timing-broken`` is the self-test: the slow model timed without its derate must fail against the netlist view, and it fails with all 114 outputs above the allowance. The six pins with no path in either view are the four reserved command bits that the block does not read and the two reserved record bits that it holds at zero, as ``signoff/dmvr.toml`` lists them.
+
+    The harness's own slacks are not judged. Its launch flops take the clock with no tree while the block's registers sit about 170 ps (FF) to 280 ps (SS) behind the clock pin, so hold at the inputs reads -97 ps at FF and -135 ps at SS in both views; at the top, the clock tree must balance the launching registers against the insertion delay that the models state.
+
+Not checked
+    The typical model, the scan shift mode, the port nets' wire resistance (bounded above at 1.74 ps), coupling, and a top with a clock tree of its own, where the common clock path would be credited back. The check times the ECO'd block at the late kit only.

@@ -1,0 +1,62 @@
+# Port timing of the harness
+
+# Read the libraries and the block as a model or as its netlist
+foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
+if {$::env(BLOCK_VIEW) eq "model"} {
+  read_liberty $::env(BLOCK_MODEL)
+} else {
+  read_verilog $::env(BLOCK_NETLIST)
+}
+read_verilog $::env(HARNESS)
+link_design dmvr_harness
+if {$::env(BLOCK_VIEW) eq "netlist"} {
+  read_spef -path u_dmvr $::env(BLOCK_SPEF)
+  source $::env(PORT_LOADS)
+}
+
+# Clock and margins of the functional mode
+create_clock -name clk -period 943 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram7_128x64]
+set_case_analysis 0 [get_ports scan_en]
+
+# Take the derate off the model's own arcs when asked
+# The model is written from the block's timing with the derates in, so derating it again counts them twice.
+if {$::env(BLOCK_VIEW) eq "model" && $::env(MODEL_DERATE) eq "off"} {
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */dmvr]
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */dmvr]
+}
+
+# Write the worst setup and hold slack through each port pin
+set out [open $::env(PORT_SLACKS) w]
+puts $out "pin,direction,setup_ps,hold_ps"
+set count 0
+foreach pin [get_pins u_dmvr/*] {
+  set name [get_full_name $pin]
+  regsub {^u_dmvr/} $name {} name
+  if {$name in {clk scan_en}} { continue }
+  set direction [get_property $pin direction]
+  set slacks {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      lappend slacks none
+    } else {
+      lappend slacks [format %.2f [get_property [lindex $ends 0] slack]]
+    }
+  }
+  puts $out "$name,$direction,[join $slacks ,]"
+  incr count
+}
+close $out
+puts "time_ports: $::env(BLOCK_VIEW) view, $count port pins written to $::env(PORT_SLACKS)"
+exit

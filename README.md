@@ -33,7 +33,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py`, the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist and parasitics at every port (`make model-timing`, within 3.33 ps, `runs/model-1.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
@@ -54,7 +54,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, and the self-tests of `make drc-tiles` and `make manifest-check` |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, the timing models against the netlist view, and the self-tests of `make drc-tiles` and `make manifest-check` |
 | `make manifest`, `make manifest-check` | The SHA-256 of 21 results of `make signoff` written into `runs/manifest.sha256`, and a build compared with it file by file, with its self-test `make manifest-check-broken`, which `make checks` runs |
 | `make drc-draws`, `make drc-windows` | Sign-off's drc check alone on the seeds of `DRC_SEEDS`, and the count of die windows that those draws and the whole run covered, with its self-test `make drc-windows-broken` |
 | `make drc-tiles` | The kit's DRC deck on every window of the die, one clip each, with the latch-up condition on the whole die (about 40 minutes on 12 cores, after `make signoff`), with its self-test `make drc-tiles-broken`, which `make checks` runs |
@@ -62,6 +62,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make mutant-proof-top-reset` | The proof of surviving mutant 108 on both whole tops from a free start through the reset, with its self-tests (`runs/mutants-4.rst`, about 50 minutes) |
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make eco-frozen-netlist`, `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
+| `make model-timing` | The hand-off timing models against the ECO'd netlist and parasitics at every port, each corner in a session of its own, with its self-test `make model-timing-broken`; both are part of `make checks` |
 | `make eco-frozen-netlist` | Sign-off's frozen check of the ECO's ports, netlist, logic and clock tree against the signed layout's netlist (also run by `make signoff`) |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
 
