@@ -1,7 +1,7 @@
 Model 1: the hand-off timing models against the netlist view
 ============================================================
 
-The decoder top will time the block with its Liberty models, so the models were timed against the block's own netlist and parasitics at every port. ``make model-timing`` builds a harness that puts one DFFHQNx1 beyond every port of the ECO'd block (405 launch flops on the inputs, 116 capture flops on the outputs), clocked at the clock pin with no tree of its own, with ``scan_en`` held at 0. Each corner is timed in a session of its own with the late kit's Liberty, once with the model (``dmvr_slow.lib``, ``dmvr_fast.lib``) and once with the ECO'd netlist and its SPEF read under the instance, with the clock, uncertainties and derates of the functional mode. ``tests/model_timing/compare.py`` then compares the worst setup and hold slack through each port pin. The model may show at most 5 ps more slack than the netlist view. The run was made on the build of `rebuild-2 <rebuild-2.rst>`_ (commit 4b9d280).
+The decoder top will time the block with its Liberty models, so the models were timed against the block's own netlist and parasitics at every port. ``make model-timing`` builds a harness that puts one DFFHQNx1 beyond every port of the ECO'd block (405 launch flops on the inputs, 116 capture flops on the outputs), clocked at the clock pin with no tree of its own, with ``scan_en`` held at 0. Each corner is timed in a session of its own with the late kit's Liberty, once with the model (``dmvr_slow.lib``, ``dmvr_fast.lib``, ``dmvr_typical.lib``) and once with the ECO'd netlist and its SPEF read under the instance, with the clock, uncertainties and derates of the functional mode. ``tests/model_timing/compare.py`` then compares the worst setup and hold slack through each port pin. The model may show at most 5 ps more slack than the netlist view. The typical corner reads the slow extraction, since the kit has one set of RC rules and its model was written from it. The run was made on the build of `rebuild-2 <rebuild-2.rst>`_ (commit 4b9d280).
 
 First attempt
     Without loads on the harness nets, the model showed up to 23.12 ps more hold slack than the netlist view at the slow corner (``ref_valid``, model -105.42 ps, netlist -128.54 ps) and up to 26.94 ps less setup slack. In the netlist view the launch flop of ``ref_valid`` drove 0.94 fF, and in the model view 4.35 fF, the model's pin capacitance. The block's SPEF gives the port net ``ref_valid`` 3.4151 fF of wire, but the timer did not use it: the parasitics read under the instance belong to the block's net, and the timer looks them up on the harness net that drives it. The same held for the output nets. ``tests/model_timing/port_loads.py`` now reads each port net's capacitance from the block's SPEF and sets it as a lumped load on the harness net. The wire's resistance is left out; the largest product of a port net's resistance and capacitance is 1.74 ps, which bounds the delay that this leaves out.
@@ -18,6 +18,11 @@ Result, with the loads::
     model_timing: fast: outputs hold: model minus netlist +1.82 (mv_data[10]) to +3.33 ps (scan_out[7]), 114 pins, within the allowance
     model_timing: fast: no path in either view through cmd_data[36], cmd_data[37], cmd_data[38], cmd_data[39], mv_data[0], mv_data[1]
     model_timing: fast: PASS
+    model_timing: typical: inputs setup: model minus netlist +0.80 (ref_valid) to +1.70 ps (ref_data[43]), 401 pins, within the allowance
+    model_timing: typical: inputs hold: model minus netlist -5.35 (cmd_data[52]) to -1.65 ps (scan_in[8]), 401 pins, within the allowance
+    model_timing: typical: outputs setup: model minus netlist -3.36 (scan_out[7]) to -2.35 ps (mv_data[8]), 114 pins, within the allowance
+    model_timing: typical: outputs hold: model minus netlist +1.72 (mv_data[18]) to +2.29 ps (mv_data[28]), 114 pins, within the allowance
+    model_timing: typical: PASS
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +47,11 @@ Result, with the loads::
      - -4.62 to -1.71
      - -4.22 to -2.43
      - +1.82 to +3.33
+   * - TT (the slow extraction, as the model's)
+     - +0.80 to +1.70
+     - -5.35 to -1.65
+     - -3.36 to -2.35
+     - +1.72 to +2.29
    * - SS, model without the derate
      - +0.65 to +1.56
      - -7.04 to -1.40
@@ -58,5 +68,8 @@ Reading
 
     The harness's own slacks are not judged. Its launch flops take the clock with no tree while the block's registers sit about 170 ps (FF) to 280 ps (SS) behind the clock pin, so hold at the inputs reads -97 ps at FF and -135 ps at SS in both views; at the top, the clock tree must balance the launching registers against the insertion delay that the models state.
 
+Runs
+    ``make checks`` passed on this build with the check at the slow and fast corners (11 minutes in all). The typical corner was added after that, and ``make model-timing`` then passed alone at all three corners in 8 minutes, with the same figures at the other two.
+
 Not checked
-    The typical model, the scan shift mode, the port nets' wire resistance (bounded above at 1.74 ps), coupling, and a top with a clock tree of its own, where the common clock path would be credited back. The check times the ECO'd block at the late kit only.
+    The scan shift mode, the port nets' wire resistance (bounded above at 1.74 ps), coupling, and a top with a clock tree of its own, where the common clock path would be credited back. The check times the ECO'd block at the late kit only.

@@ -256,10 +256,13 @@ MODEL_TIMING_DIR ?= $(CHECK_DIR)/model_timing
 MODEL_TIMING_ALLOW ?= 5
 TIME_PORTS = sta -no_init -no_splash -exit tests/model_timing/time_ports.tcl
 
+# The kit has one set of RC rules, so the typical corner reads the slow extraction, as its model did.
+model_spef = $(ECO_DIR)/7_eco_$(if $(filter typical,$(1)),slow,$(1)).spef
+
 # Time one view: $(call time_ports,CORNER,LIBRARIES,VIEW,MODEL_DERATE,TABLE)
 define time_ports
 TIMING_LIBS="$(2)" BLOCK_VIEW=$(3) BLOCK_MODEL=$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(1).lib BLOCK_NETLIST=$(ECO_DIR)/7_eco.v \
-  BLOCK_SPEF=$(ECO_DIR)/7_eco_$(1).spef PORT_LOADS=$(MODEL_TIMING_DIR)/port_loads_$(1).tcl \
+  BLOCK_SPEF=$(call model_spef,$(1)) PORT_LOADS=$(MODEL_TIMING_DIR)/port_loads_$(1).tcl \
   HARNESS=$(MODEL_TIMING_DIR)/harness.v MODEL_DERATE=$(4) PORT_SLACKS=$(MODEL_TIMING_DIR)/$(5).csv \
   $(TIME_PORTS) > $(MODEL_TIMING_DIR)/$(5).log 2>&1 || { tail -n 20 $(MODEL_TIMING_DIR)/$(5).log; exit 1; }; \
 grep '^time_ports: ' $(MODEL_TIMING_DIR)/$(5).log
@@ -270,8 +273,9 @@ model-timing:
 	@rm -rf $(MODEL_TIMING_DIR)
 	@mkdir -p $(MODEL_TIMING_DIR)
 	@python3 tests/model_timing/harness.py --netlist $(ECO_DIR)/7_eco.v --out $(MODEL_TIMING_DIR)/harness.v
-	@for corner in slow fast; do \
-	  python3 tests/model_timing/port_loads.py --spef $(ECO_DIR)/7_eco_$$corner.spef --harness $(MODEL_TIMING_DIR)/harness.v \
+	@for corner in slow fast typical; do \
+	  spef=$(ECO_DIR)/7_eco_$$corner.spef; [ $$corner = typical ] && spef=$(ECO_DIR)/7_eco_slow.spef; \
+	  python3 tests/model_timing/port_loads.py --spef $$spef --harness $(MODEL_TIMING_DIR)/harness.v \
 	    --out $(MODEL_TIMING_DIR)/port_loads_$$corner.tcl || exit 1; done
 	@echo "model_timing: slow corner, netlist view and model"
 	@$(call time_ports,slow,$(LATE_LIB_SLOW),netlist,on,netlist_slow)
@@ -279,7 +283,10 @@ model-timing:
 	@echo "model_timing: fast corner, netlist view and model"
 	@$(call time_ports,fast,$(LATE_LIB_FAST),netlist,on,netlist_fast)
 	@$(call time_ports,fast,$(LATE_LIB_FAST),model,on,model_fast)
-	@status=0; for corner in slow fast; do \
+	@echo "model_timing: typical corner, netlist view and model"
+	@$(call time_ports,typical,$(LATE_LIB_TYPICAL),netlist,on,netlist_typical)
+	@$(call time_ports,typical,$(LATE_LIB_TYPICAL),model,on,model_typical)
+	@status=0; for corner in slow fast typical; do \
 	  python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_$$corner.csv \
 	    --model $(MODEL_TIMING_DIR)/model_$$corner.csv --allow $(MODEL_TIMING_ALLOW) --label $$corner || status=1; done; \
 	exit $$status

@@ -33,7 +33,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist and parasitics at every port (`make model-timing`, within 3.33 ps, `runs/model-1.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist and parasitics at every port at all three corners (`make model-timing`, within 3.33 ps, `runs/model-1.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
