@@ -84,6 +84,8 @@ Reset and scan
 
 For test, ``scan_en`` high selects shift mode, in which the 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. Every flop is a scan flop, and the clock gates pass the clock while ``scan_en`` is high. Chains invert where the kit's scan flop has only an inverting output; a shift simulation of every chain on the final netlist is part of ``make checks``.
 
+The timing models have no arc on ``scan_en``, because both timed modes hold it constant. It fans out to every scan flop and clock gate through a chain of buffers, so it must settle 1,108 ps before a clock edge at ``clk`` and stay 295 ps after it at SS (681 ps and 179 ps at FF, run ``model-1``). Change it only with that much time around the edges, which is more than one functional cycle.
+
 Power
 -----
 

@@ -68,8 +68,17 @@ Reading
 
     The harness's own slacks are not judged. Its launch flops take the clock with no tree while the block's registers sit about 170 ps (FF) to 280 ps (SS) behind the clock pin, so hold at the inputs reads -97 ps at FF and -135 ps at SS in both views; at the top, the clock tree must balance the launching registers against the insertion delay that the models state.
 
+scan_en
+    The models have no arc on ``scan_en``, because both timed modes hold it constant. The netlist session of each corner therefore times it before the case analysis is set, from an input delay of zero, and prints the window that it needs around a clock edge at the clock pin::
+
+        time_ports: scan_en must settle 1108.1 ps before a clock edge at the pin and hold 295.4 ps after it      (SS)
+        time_ports: scan_en must settle 680.8 ps before a clock edge at the pin and hold 178.8 ps after it       (FF)
+        time_ports: scan_en must settle 818.6 ps before a clock edge at the pin and hold 221.1 ps after it       (TT)
+
+    ``scan_en`` reaches the farthest scan flop through a chain of about twenty buffers, and the nearest flops sit on the pin's own net, so it needs more than one functional cycle to settle at SS. That is no fault in the block's two modes, in which it does not change, but a switch between shift and capture must leave it that long. A first version of the measurement read the slack of the setup search after starting the hold search, which frees the first search's path ends, and the timer stopped with a segmentation fault; ``make model-timing`` failed on it, and each slack is now read before the next search.
+
 Runs
-    ``make checks`` passed on this build with the check at the slow and fast corners (11 minutes in all). The typical corner was added after that, and ``make model-timing`` then passed alone at all three corners in 8 minutes, with the same figures at the other two.
+    ``make checks`` passed on this build with the check at the slow and fast corners (11 minutes in all). The typical corner and the ``scan_en`` window were added after that, and ``make model-timing`` then passed alone at all three corners in 8 minutes, with the same figures at the other two.
 
 Not checked
     The scan shift mode, the port nets' wire resistance (bounded above at 1.74 ps), coupling, and a top with a clock tree of its own, where the common clock path would be credited back. The check times the ECO'd block at the late kit only.

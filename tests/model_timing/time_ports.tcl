@@ -27,10 +27,33 @@ set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram7_128x64]
+
+# Measure the window that scan_en needs
+# The models have no arc on scan_en, which both timed modes hold constant, so the netlist view gives the
+# time it needs before and after a clock edge at the pin, from an input delay of zero, before the case
+# analysis holds it at 0.
+if {$::env(BLOCK_VIEW) eq "netlist"} {
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  # Read each slack before the next search, which frees the path ends of the last one
+  set slacks {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts "time_ports: FAIL  no $delay path from scan_en"
+      exit 1
+    }
+    lappend slacks [get_property [lindex $ends 0] slack]
+  }
+  set before [expr {943.0 - [lindex $slacks 0]}]
+  set after [expr {-[lindex $slacks 1]}]
+  puts [format "time_ports: scan_en must settle %.1f ps before a clock edge at the pin and hold %.1f ps after it" $before $after]
+}
+
+# Hold the functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# Take the derate off the model's own arcs when asked
-# The model is written from the block's timing with the derates in, so derating it again counts them twice.
+# Take the derate off the model's own arcs for the self-test
+# The models carry delays without on-chip variation, so a model timed without the derate is too fast.
 if {$::env(BLOCK_VIEW) eq "model" && $::env(MODEL_DERATE) eq "off"} {
   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */dmvr]
   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */dmvr]
@@ -59,4 +82,5 @@ foreach pin [get_pins u_dmvr/*] {
 }
 close $out
 puts "time_ports: $::env(BLOCK_VIEW) view, $count port pins written to $::env(PORT_SLACKS)"
+
 exit
