@@ -67,15 +67,15 @@ The block is timed at 943 ps in functional mode and at 10 ns in scan shift mode,
      - 470 ps, as the command port
      - 470 ps
 
-Inside the block the worst setup slack is +81.3 ps at SS and the worst hold slack +12.1 ps at FF (run ``signoff-2``), and +78.4 ps and +12.1 ps at the late kit (run ``eco-2``). Hold paths inside the block can read a few picoseconds less when your level is timed flat with the block's netlist and parasitics than in the block's own timing, so check hold flat at least once.
+Inside the block the worst setup slack is +81.3 ps at SS and the worst hold slack +12.1 ps at FF (run ``signoff-2``), and +78.4 ps and +12.1 ps at the late kit (run ``eco-2``). Hold inside the block depends on the clock that your level brings to the pin, so time hold flat with the block's netlist and parasitics at least once.
 
 Every input is registered at the edge and every output, ready outputs included, comes straight from a register. Each port is driven by a BUFx2 and loaded with 5 fF in the block's timing, so drive each input at least as strongly.
+
+The clock enters at ``clk`` in the middle of the west edge. The block's registers are reached after the insertion delay that the timing models state; the SRAM macros are clocked about 50 ps earlier. Balance the block's clock pin against your own registers using the Liberty models, each of which was written with one corner loaded. ``make eco-check`` and ``make handoff`` hold every clock arc of the three models in order (slow above typical above fast) and the models' constraints free of driving cells, because a view written with several corners loaded or with the port's driving cell would show a fast clock-to-output that is too slow and hide a hold miss at your level.
 
 The timing models carry the block's delays without on-chip variation. Apply the same 5% derate to the model's arcs as to your own cells (``set_timing_derate`` on every cell, the model included), because the models' clock-to-output arcs would otherwise be about 5% too fast. Timed without the derate on the model, the outputs showed up to 23 ps more setup slack and up to 27 ps more hold slack than the netlist view (run ``model-1``).
 
 ``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin with no tree of its own, and each corner is timed in a session of its own. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold. In run ``model-1`` the model gave up to 1.75 ps more setup slack at the inputs and up to 3.33 ps more hold slack at the outputs (FF), and less slack everywhere else, so keep 5 ps of hold margin at the block's ports when you time your level with the models. When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Add the block's side of each such net as a load on your net, as ``make model-timing`` does (up to 3.4 fF, on ``ref_valid``), or extract those nets whole at your level.
-
-The clock enters at ``clk`` in the middle of the west edge. The block's registers are reached after the insertion delay that the timing models state; the SRAM macros are clocked about 50 ps earlier. Balance the block's clock pin against your own registers using the Liberty models, each of which was written with one corner loaded. ``make eco-check`` and ``make handoff`` hold every clock arc of the three models in order (slow above typical above fast) and the models' constraints free of driving cells, because a view written with several corners loaded or with the port's driving cell would show a fast clock-to-output that is too slow and hide a hold miss at your level.
 
 Reset and scan
 --------------
