@@ -34,10 +34,14 @@ Self-tests
 
     ``make mutant-proof-top-reset`` runs the proof and both self-tests in turn (about 50 minutes on one thread each). The three results above come from separate runs of the script. The whole target, run on commit 2b104c3, passed in 3,171 seconds::
 
-    mutant_proof_reset: mutant: proved, induction length 1, 2407 s
-    mutant_proof_reset: self-test, walk registers equal once settled: refuted in the induction step, as it must be
-    mutant_proof_reset: self-test, full flag set at every block start: refuted in the induction step, as it must be
-    mutant_proof_reset: PASS  survivor 108 changes no output of dmvr from a free start through the reset (3171 s)
+        mutant_proof_reset: mutant: proved, induction length 1, 2407 s
+        mutant_proof_reset: self-test, walk registers equal once settled: refuted in the induction step, as it must be
+        mutant_proof_reset: self-test, full flag set at every block start: refuted in the induction step, as it must be
+        mutant_proof_reset: PASS  survivor 108 changes no output of dmvr from a free start through the reset (3171 s)
+
+    Run again on commit 81a4317 (the same RTL and script) on the machine of `rebuild-2 <rebuild-2.rst>`_, the whole target passed in 1,276 seconds, with the proof at induction length 1 in 960 seconds and both self-tests refuted in the induction step::
+
+        mutant_proof_reset: PASS  survivor 108 changes no output of dmvr from a free start through the reset (1275 s)
 
 What stays assumed
     The two tops start from the same state; a clock gate passes or blocks whole clock edges as its latched enable says; an SRAM's output follows from its pin history and equal start contents, as the behavioural model has it. The proof is of the RTL, not of the netlist.
