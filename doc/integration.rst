@@ -75,7 +75,7 @@ The clock enters at ``clk`` in the middle of the west edge. The block's register
 
 The timing models carry the block's delays without on-chip variation. Apply the same 5% derate to the model's arcs as to your own cells (``set_timing_derate`` on every cell, the model included), because the models' clock-to-output arcs would otherwise be about 5% too fast. Timed without the derate on the model, the outputs showed up to 23 ps more setup slack and up to 27 ps more hold slack than the netlist view (run ``model-1``).
 
-``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin with no tree of its own, and each corner is timed in a session of its own. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold. In run ``model-1`` the model gave up to 1.75 ps more setup slack at the inputs and up to 3.33 ps more hold slack at the outputs (FF), and less slack everywhere else, so keep 5 ps of hold margin at the block's ports when you time your level with the models. When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Add the block's side of each such net as a load on your net, as ``make model-timing`` does (up to 3.4 fF, on ``ref_valid``), or extract those nets whole at your level.
+``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin with no tree of its own, and each corner and mode is timed in a session of its own. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold. In run ``model-1`` the model gave up to 1.75 ps more setup slack at the inputs and up to 3.33 ps more hold slack at the outputs (FF), and less slack everywhere else, so keep 5 ps of hold margin at the block's ports when you time your level with the models. The same models serve your scan shift mode, since every port showed the same differences in shift mode as in functional mode (run ``model-2``). In shift mode they also hold the sample and command inputs to the checks of the functional mode, which your level meets anyway. When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Add the block's side of each such net as a load on your net, as ``make model-timing`` does (up to 3.4 fF, on ``ref_valid``), or extract those nets whole at your level.
 
 Reset and scan
 --------------

@@ -249,23 +249,27 @@ manifest-check-broken:
 	@echo "check_manifest: the spoiled manifest fails, as it must"
 
 # Timing models against the netlist view
-# A harness puts a register beyond every port of the ECO'd block, and each corner is timed in a session of
-# its own, once with the block's timing model and once with its netlist and parasitics. The model may
-# show at most MODEL_TIMING_ALLOW ps more slack than the netlist view at any port, in setup or in hold.
+# A harness puts a register beyond every port of the ECO'd block, and each corner and mode is timed in a
+# session of its own, once with the block's timing model and once with its netlist and parasitics. The model
+# may show at most MODEL_TIMING_ALLOW ps more slack than the netlist view at any port, in setup or in hold.
+# The models are written in functional mode, and must also serve the top's scan shift mode.
 MODEL_TIMING_DIR ?= $(CHECK_DIR)/model_timing
 MODEL_TIMING_ALLOW ?= 5
+MODEL_TIMING_CORNERS = slow fast typical
+MODEL_TIMING_MODES = func shift
 TIME_PORTS = sta -no_init -no_splash -exit tests/model_timing/time_ports.tcl
 
 # The kit has one set of RC rules, so the typical corner reads the slow extraction, as its model did.
 model_spef = $(ECO_DIR)/7_eco_$(if $(filter typical,$(1)),slow,$(1)).spef
+model_libs = $(if $(filter slow,$(1)),$(LATE_LIB_SLOW),$(if $(filter fast,$(1)),$(LATE_LIB_FAST),$(LATE_LIB_TYPICAL)))
 
-# Time one view: $(call time_ports,CORNER,LIBRARIES,VIEW,MODEL_DERATE,TABLE)
+# Time one view: $(call time_ports,CORNER,MODE,VIEW,MODEL_DERATE,TABLE)
 define time_ports
-TIMING_LIBS="$(2)" BLOCK_VIEW=$(3) BLOCK_MODEL=$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(1).lib BLOCK_NETLIST=$(ECO_DIR)/7_eco.v \
-  BLOCK_SPEF=$(call model_spef,$(1)) PORT_LOADS=$(MODEL_TIMING_DIR)/port_loads_$(1).tcl \
+TIMING_LIBS="$(call model_libs,$(1))" TIMING_MODE=$(2) BLOCK_VIEW=$(3) BLOCK_MODEL=$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(1).lib \
+  BLOCK_NETLIST=$(ECO_DIR)/7_eco.v BLOCK_SPEF=$(call model_spef,$(1)) PORT_LOADS=$(MODEL_TIMING_DIR)/port_loads_$(1).tcl \
   HARNESS=$(MODEL_TIMING_DIR)/harness.v MODEL_DERATE=$(4) PORT_SLACKS=$(MODEL_TIMING_DIR)/$(5).csv \
   $(TIME_PORTS) > $(MODEL_TIMING_DIR)/$(5).log 2>&1 || { tail -n 20 $(MODEL_TIMING_DIR)/$(5).log; exit 1; }; \
-grep '^time_ports: ' $(MODEL_TIMING_DIR)/$(5).log
+grep '^time_ports: ' $(MODEL_TIMING_DIR)/$(5).log | sed 's/^/$(5): /'
 endef
 
 .PHONY: model-timing model-timing-broken
@@ -273,30 +277,28 @@ model-timing:
 	@rm -rf $(MODEL_TIMING_DIR)
 	@mkdir -p $(MODEL_TIMING_DIR)
 	@python3 tests/model_timing/harness.py --netlist $(ECO_DIR)/7_eco.v --out $(MODEL_TIMING_DIR)/harness.v
-	@for corner in slow fast typical; do \
-	  spef=$(ECO_DIR)/7_eco_$$corner.spef; [ $$corner = typical ] && spef=$(ECO_DIR)/7_eco_slow.spef; \
-	  python3 tests/model_timing/port_loads.py --spef $$spef --harness $(MODEL_TIMING_DIR)/harness.v \
-	    --out $(MODEL_TIMING_DIR)/port_loads_$$corner.tcl || exit 1; done
-	@echo "model_timing: slow corner, netlist view and model"
-	@$(call time_ports,slow,$(LATE_LIB_SLOW),netlist,on,netlist_slow)
-	@$(call time_ports,slow,$(LATE_LIB_SLOW),model,on,model_slow)
-	@echo "model_timing: fast corner, netlist view and model"
-	@$(call time_ports,fast,$(LATE_LIB_FAST),netlist,on,netlist_fast)
-	@$(call time_ports,fast,$(LATE_LIB_FAST),model,on,model_fast)
-	@echo "model_timing: typical corner, netlist view and model"
-	@$(call time_ports,typical,$(LATE_LIB_TYPICAL),netlist,on,netlist_typical)
-	@$(call time_ports,typical,$(LATE_LIB_TYPICAL),model,on,model_typical)
-	@status=0; for corner in slow fast typical; do \
-	  python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_$$corner.csv \
-	    --model $(MODEL_TIMING_DIR)/model_$$corner.csv --allow $(MODEL_TIMING_ALLOW) --label $$corner || status=1; done; \
+	@for corner in $(MODEL_TIMING_CORNERS); do \
+	  python3 tests/model_timing/port_loads.py --spef $(ECO_DIR)/7_eco_$$(echo $$corner | sed 's/typical/slow/').spef \
+	    --harness $(MODEL_TIMING_DIR)/harness.v --out $(MODEL_TIMING_DIR)/port_loads_$$corner.tcl || exit 1; done
+	@echo "model_timing: $(words $(foreach corner,$(MODEL_TIMING_CORNERS),$(MODEL_TIMING_MODES))) netlist sessions side by side, then the models"
+	@pids=""; \
+	$(foreach corner,$(MODEL_TIMING_CORNERS),$(foreach mode,$(MODEL_TIMING_MODES),\
+	( $(call time_ports,$(corner),$(mode),netlist,on,netlist_$(corner)_$(mode)) ) & pids="$$pids $$!"; )) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	@$(foreach corner,$(MODEL_TIMING_CORNERS),$(foreach mode,$(MODEL_TIMING_MODES),\
+	$(call time_ports,$(corner),$(mode),model,on,model_$(corner)_$(mode)); ))
+	@status=0; for corner in $(MODEL_TIMING_CORNERS); do for mode in $(MODEL_TIMING_MODES); do \
+	  python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_$${corner}_$$mode.csv \
+	    --model $(MODEL_TIMING_DIR)/model_$${corner}_$$mode.csv --allow $(MODEL_TIMING_ALLOW) \
+	    --label "$$corner $$mode" || status=1; done; done; \
 	exit $$status
 
 # Bad input: the model timed without the 5% derate on its own arcs, which counts the block's clock tree
 # and output paths too fast, must fail against the netlist view of make model-timing
 model-timing-broken:
-	@$(call time_ports,slow,$(LATE_LIB_SLOW),model,off,broken_slow)
-	@if python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_slow.csv \
-	    --model $(MODEL_TIMING_DIR)/broken_slow.csv --allow $(MODEL_TIMING_ALLOW) --label "slow, model underated" \
+	@$(call time_ports,slow,func,model,off,broken_slow)
+	@if python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_slow_func.csv \
+	    --model $(MODEL_TIMING_DIR)/broken_slow.csv --allow $(MODEL_TIMING_ALLOW) --label "slow func, model underated" \
 	    > $(MODEL_TIMING_DIR)/broken.log; then \
 	  cat $(MODEL_TIMING_DIR)/broken.log; echo "model_timing: FAIL: the underated model passed"; exit 1; fi
 	@cat $(MODEL_TIMING_DIR)/broken.log

@@ -14,8 +14,11 @@ if {$::env(BLOCK_VIEW) eq "netlist"} {
   source $::env(PORT_LOADS)
 }
 
-# Clock and margins of the functional mode
-create_clock -name clk -period 943 [get_ports clk]
+# Clock and margins of the mode
+# Both modes share the uncertainty and the derates, and differ in the period and the scan enable.
+set mode $::env(TIMING_MODE)
+set period [dict get {func 943 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -32,7 +35,7 @@ set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram7_128x64]
 # The models have no arc on scan_en, which both timed modes hold constant, so the netlist view gives the
 # time it needs before and after a clock edge at the pin, from an input delay of zero, before the case
 # analysis holds it at 0.
-if {$::env(BLOCK_VIEW) eq "netlist"} {
+if {$::env(BLOCK_VIEW) eq "netlist" && $mode eq "func"} {
   set_input_delay 0 -clock clk [get_ports scan_en]
   # Read each slack before the next search, which frees the path ends of the last one
   set slacks {}
@@ -44,13 +47,21 @@ if {$::env(BLOCK_VIEW) eq "netlist"} {
     }
     lappend slacks [get_property [lindex $ends 0] slack]
   }
-  set before [expr {943.0 - [lindex $slacks 0]}]
+  set before [expr {$period - [lindex $slacks 0]}]
   set after [expr {-[lindex $slacks 1]}]
   puts [format "time_ports: scan_en must settle %.1f ps before a clock edge at the pin and hold %.1f ps after it" $before $after]
 }
 
-# Hold the functional mode
-set_case_analysis 0 [get_ports scan_en]
+# Hold the mode
+# In shift mode the netlist's scan flops are held at their SE pins rather than at the port, because a clock
+# gate whose SE is held at 1 passes no edge in the timer, which would leave the gated chains untimed.
+if {$mode eq "shift" && $::env(BLOCK_VIEW) eq "netlist"} {
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+  puts "time_ports: shift mode held at the SE pins of [llength $flops] scan flops"
+} else {
+  set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+}
 
 # Take the derate off the model's own arcs for the self-test
 # The models carry delays without on-chip variation, so a model timed without the derate is too fast.
@@ -81,6 +92,6 @@ foreach pin [get_pins u_dmvr/*] {
   incr count
 }
 close $out
-puts "time_ports: $::env(BLOCK_VIEW) view, $count port pins written to $::env(PORT_SLACKS)"
+puts "time_ports: $::env(BLOCK_VIEW) view, $mode mode, $count port pins written to $::env(PORT_SLACKS)"
 
 exit

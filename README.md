@@ -33,7 +33,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist and parasitics at every port at all three corners (`make model-timing`, within 3.33 ps, `runs/model-1.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist and parasitics at every port at all three corners in both modes (`make model-timing`, within 3.33 ps, `runs/model-1.rst`, `runs/model-2.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
@@ -42,7 +42,7 @@ Open, each listed in `signoff/pending` where it has a key:
 - Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), and so did two clean checkouts of commits aa1fef5 and 7e6142a, GDS, ECO and timing views included (`runs/rebuild-1.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed. The earlier builds do not record their machine and kept no digests, so a build elsewhere could be compared with them only by their committed figures and pictures: `rebuild-2`, on a named machine that started empty, matched every figure, the skew of 23.6 ps and the routed picture's image data. Its results' digests are now in `runs/manifest.sha256`, so the next build on another machine can be compared byte for byte; that comparison has not been made yet.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`). The other 155 windows are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
-- The hand-off timing models are held to the netlist view only in a harness whose registers take the clock at the pin (`runs/model-1.rst`). The scan shift mode, the port nets' wire resistance (at most 1.74 ps of delay), coupling, and a top with a clock tree of its own are not covered, and the 5 ps allowance leaves the top a margin to keep at the block's ports (`doc/integration.rst`, Timing).
+- The hand-off timing models are held to the netlist view only in a harness whose registers take the clock at the pin (`runs/model-1.rst`, and in scan shift mode `runs/model-2.rst`). The port nets' wire resistance (at most 1.74 ps of delay), coupling, and a top with a clock tree of its own are not covered, and the 5 ps allowance leaves the top a margin to keep at the block's ports (`doc/integration.rst`, Timing).
 
 ## Using it
 
@@ -63,7 +63,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make mutant-proof-top-reset` | The proof of surviving mutant 108 on both whole tops from a free start through the reset, with its self-tests (`runs/mutants-4.rst`, 20 to 50 minutes) |
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make eco-frozen-netlist`, `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
-| `make model-timing` | The hand-off timing models against the ECO'd netlist and parasitics at every port, each corner in a session of its own, with its self-test `make model-timing-broken`; both are part of `make checks` |
+| `make model-timing` | The hand-off timing models against the ECO'd netlist and parasitics at every port, in functional and scan shift mode, each corner and mode in a session of its own, with its self-test `make model-timing-broken`; both are part of `make checks` |
 | `make eco-frozen-netlist` | Sign-off's frozen check of the ECO's ports, netlist, logic and clock tree against the signed layout's netlist (also run by `make signoff`) |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
 
