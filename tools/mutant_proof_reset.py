@@ -26,10 +26,12 @@ oldest bank on the queue's, no row or cost in flight between walks, a cost regis
 row of a candidate, and no row behind the last row of a round. Clock gates pass an edge when the RTL
 top's ENA or SE is high, as the kit's gate latches them, and both tops must drive equal gate pins.
 
-Two self-tests must not close: the invariant with the walk registers held to plain equality once settled,
-and the copy that sets the full flag at every block start. Each runs the same induction and must end in a
-counterexample, from the start or in the induction step; a failure in the step shows only that the proof
-does not close on that input. A time-out, an unread log or a run without a verdict fails.
+Three self-tests must not close: the invariant with the walk registers held to plain equality once settled,
+and the copy that sets the full flag at every block start, each of which runs the same induction and must
+end in a counterexample, from the start or in the induction step; and the copy whose nbr_ready register
+takes the inverse of its next value, whose base case alone must end in a counterexample from the start. A failure in the step shows only that
+the proof does not close on that input; the third shows that the start constraints can be met and that
+the base case compares the two tops from the first cycle. A time-out, an unread log or a run without a verdict fails.
 """
 
 import argparse
@@ -46,6 +48,9 @@ TAG = "mutant_proof_reset"
 TOP = "dmvr"
 COLUMNS = 32
 TEMPLATE_INSTANCE = "  dmvr_template u_template ("
+READY_HEAD = "    ready_q <= !port_reset && "
+READY_TAIL = "&& (!busy_next || word_next == 2'd3);\n"
+BASE_STEPS = 2
 OUTPUTS = {"cmd_ready": 1, "ref_ready": 1, "nbr_ready": 1, "mv_valid": 1, "mv_data": 96, "scan_out": 16}
 INPUTS = {"rst_n": 1, "cmd_valid": 1, "cmd_data": 64, "ref_valid": 1, "ref_data": 160, "nbr_valid": 1,
           "nbr_data": 160, "mv_ready": 1, "scan_en": 1, "scan_in": 16}
@@ -160,12 +165,16 @@ def expand(expression):
 
 
 def copies(template, top, search):
-    """The mutant and the self-test copy of the template unit, each with a top that uses it."""
+    """The mutant and the self-test copies of the template unit, each with a top that uses it."""
     mutant, early = parts.template_copies(template)
     if top.count(TEMPLATE_INSTANCE) != 1 or top.count(f"module {TOP}\n") != 1:
         raise ProofError(f"{TOP}.sv: the module or the instance of dmvr_template is not found once")
+    if any(template.count(text) != 1 for text in (READY_HEAD, READY_TAIL, "module dmvr_template\n")):
+        raise ProofError("dmvr_template.sv: the next value of ready_q is not found once")
+    ready = template.replace("module dmvr_template\n", "module dmvr_template_mutant\n", 1)
+    ready = ready.replace(READY_HEAD, "    ready_q <= !(!port_reset && ", 1).replace(READY_TAIL, READY_TAIL[:-2] + ");\n", 1)
     result = {}
-    for name, text in (("mutant", mutant), ("early", early)):
+    for name, text in (("mutant", mutant), ("early", early), ("ready", ready)):
         result[f"dmvr_template_{name}.sv"] = text.replace("module dmvr_template_mutant\n",
                                                           f"module dmvr_template_{name}\n", 1)
         result[f"{TOP}_{name}.sv"] = top.replace(f"module {TOP}\n", f"module {TOP}_{name}\n", 1).replace(
@@ -534,7 +543,7 @@ def main():
     parser.add_argument("--steps", type=int, default=1, help="longest induction to try")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each Yosys run")
     parser.add_argument("--show", default="", help="more nets to show in a counterexample, with commas")
-    parser.add_argument("--only", default="mutant,strict,early", help="runs to make (all three are needed for a pass)")
+    parser.add_argument("--only", default="mutant,strict,early,ready", help="runs to make (all four are needed for a pass)")
     args = parser.parse_args()
     rtl = Path(args.rtl).resolve()
     out = Path(args.out).resolve()
@@ -555,10 +564,10 @@ def main():
         (out / "descriptor.sv").write_text(parts.DESCRIPTOR)
         conditions = [f"{register}" for register, _ in DESIGNATED] + CLAIMS
         sizes = widths(rtl, out, args.timeout)
-        runs = [run for run in ("mutant", "strict", "early") if run in args.only.split(",")]
+        runs = [run for run in ("mutant", "strict", "early", "ready") if run in args.only.split(",")]
         walk = {f"u_search.{name}" for name in WALK}
         for run in runs:
-            copy = "early" if run == "early" else "mutant"
+            copy = run if run in ("early", "ready") else "mutant"
             designated = [(register, "!settled" if run == "strict" and register in walk else condition)
                           for register, condition in DESIGNATED]
             (out / f"{run}_pair.sv").write_text(pair(copy, states, designated, sizes))
@@ -566,8 +575,9 @@ def main():
             build(rtl, out, run, copy, args.timeout)
             log(f"{run}: pair built in {time.monotonic() - began:.0f} s")
             names = miter(json.loads((out / f"{run}_pair.json").read_text()), out, run)
-            results[run] = prove(out, run, names, conditions, args.steps, args.timeout,
-                                 show=[net for net in args.show.split(",") if net])
+            base_only = run == "ready"
+            results[run] = prove(out, run, names, conditions, BASE_STEPS if base_only else args.steps, args.timeout,
+                                 base_only=base_only, show=[net for net in args.show.split(",") if net])
     except (OSError, ValueError, KeyError, ProofError, lanes.ProofError, parts.ProofError) as error:
         log(f"FAIL  {error}")
         return 1
@@ -575,9 +585,10 @@ def main():
     proved = results.get("mutant", (False,))[0]
     ok = proved
     for run, text in (("strict", "walk registers equal once settled"),
-                      ("early", "full flag set at every block start")):
+                      ("early", "full flag set at every block start"),
+                      ("ready", "nbr_ready register inverted, base case alone")):
         if run in results:
-            refuted = not results[run][0]
+            refuted = not results[run][0] and (results[run][2] or run != "ready")
             where = "from the start" if results[run][2] else "in the induction step"
             log(f"self-test, {text}: {f'refuted {where}, as it must be' if refuted else 'NOT REFUTED'}")
             ok = ok and refuted
