@@ -43,5 +43,18 @@ Self-tests
 
         mutant_proof_reset: PASS  survivor 108 changes no output of dmvr from a free start through the reset (1275 s)
 
+A third self-test
+    Neither self-test above shows that the start itself can be reached: constraints at the start that contradicted each other would let every base case pass. A third self-test, added at commit 112e467, is a copy of the template unit whose ``nbr_ready`` register takes the inverse of its next value. Only its base case is run, for two steps, and it must end in a counterexample from the start. It did, in the first cycle, on the register pair that drives ``nbr_ready``. The whole target then passed on commit 112e467 in 1,375 seconds on the machine of `rebuild-2 <rebuild-2.rst>`_::
+
+        mutant_proof_reset: mutant: proved, induction length 1, 998 s
+        mutant_proof_reset: ready: not closed (counterexample from the start), 16 s
+        mutant_proof_reset: ready:   failure_state set: nbr_ready
+        mutant_proof_reset: self-test, walk registers equal once settled: refuted in the induction step, as it must be
+        mutant_proof_reset: self-test, full flag set at every block start: refuted in the induction step, as it must be
+        mutant_proof_reset: self-test, nbr_ready register inverted, base case alone: refuted from the start, as it must be
+        mutant_proof_reset: PASS  survivor 108 changes no output of dmvr from a free start through the reset (1375 s)
+
+    The third self-test is found through the register pairs, which are compared one cycle before the outputs. It shows that the base case is not empty. It does not show that the first two self-tests' differences would be found from the start, which stays unshown for lack of time: a base case of three cycles took 47 minutes.
+
 What stays assumed
     The two tops start from the same state; a clock gate passes or blocks whole clock edges as its latched enable says; an SRAM's output follows from its pin history and equal start contents, as the behavioural model has it. The proof is of the RTL, not of the netlist.

@@ -214,7 +214,7 @@ drc-tiles-broken:
 	@echo "drc-tiles: the layout with the sliver and without those taps fails, as it must"
 
 # Survivor 108 on both whole tops from a free start through the reset (tools/mutant_proof_reset.py),
-# with its two self-tests. It takes about 50 minutes and is kept out of make checks for that time
+# with its three self-tests. It takes 20 to 50 minutes and is kept out of make checks for that time
 # (runs/mutants-4.rst).
 .PHONY: mutant-proof-top-reset
 mutant-proof-top-reset:
