@@ -39,7 +39,7 @@ Open, each listed in `signoff/pending` where it has a key:
 
 - The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. Tried again with the same command version, it stopped with the same message (`runs/eco-5.rst`), again in the whole ECO run of `rebuild-2`, and once more at commit 748abc5. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`). With the signed layout's netlist as the start, sign-off judges the ports, netlist, logic and clock tree of the ECO's layout, and passes them with 0 changes (`make eco-frozen-netlist`, `signoff/dmvr_eco_netlist.toml`, run `eco-5`). For the pins, pin order, outline and placement, which need a layout as the start, `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench at 32 lanes: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template block without beats never read as such, in the logic of `u_template.full_q`). The 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 is an adder constant of the column step that the 16-lane unit never reads. The command could not prove any of these equivalent in its time, so they stay counted as survivors. The project's own proofs show that survivors 5, 108 and 21 change no output (`make mutant-proof`, part of `make checks` and of the test command, each with self-tests that must fail; `runs/mutants-1.rst`, `runs/mutants-3.rst`). Survivor 5 is proved at its unit's outputs, and survivors 108 and 21 at the block's outputs. Every proof starts from all registers at zero, with the clock gates and SRAMs cut at their pins. For survivor 108 the start from an arbitrary power-up state followed by a reset is now proved too, on both whole tops at 32 lanes (`make mutant-proof-top-reset`, `runs/mutants-4.rst`): the walk registers and stage data that part after such a reset are held to conditions under which no unit reads them, with SRAM pins compared where the macro reads them and clock gates opened by their own enables. Its two self-tests with real differences fail only in the induction step, not by a trace from the start; a third, whose base case alone must fail, shows that the start can be reached and that the tops are compared from the first cycle. The target takes 20 to 50 minutes, so it is not part of `make checks`; the whole target passed on commit 2b104c3 in 53 minutes, on commit 81a4317 in 21 minutes on the machine of `rebuild-2`, and with the third self-test on commit 112e467 in 23 minutes. The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
-- Routing repeatability: one earlier build of the same design in another folder gave a routed clock skew of 24.4 ps at SS against 23.6 ps, with identical databases up to the clock tree. Two fresh builds of commit ff69c16 in two folders on one machine then gave byte-identical databases at every stage from global placement to the final database (skew 23.6 ps, `runs/eco-2.rst`), and so did two clean checkouts of commits aa1fef5 and 7e6142a, GDS, ECO and timing views included (`runs/rebuild-1.rst`), so the earlier difference is not repeated. The same layout timed at the late kit (10% more capacitance on M2 to M7) gives exactly 24.4 ps at SS (`make eco-check`), which suggests that the earlier figure was read from that report; this is not confirmed. The earlier builds do not record their machine and kept no digests, so a build elsewhere could be compared with them only by their committed figures and pictures: `rebuild-2`, on a named machine that started empty, matched every figure, the skew of 23.6 ps and the routed picture's image data. Its results' digests are now in `runs/manifest.sha256`, which `rebuild-3` equals too on the same machine, so the next build on another machine can be compared byte for byte; that comparison has not been made yet.
+- Repeatability across machines: the builds of `rebuild-2` and `rebuild-3` equal `runs/manifest.sha256` in all 21 results, but both ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`). The other 155 windows are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
 - The hand-off timing models are held to the netlist view only in a harness whose registers take the clock at the pin (`runs/model-1.rst`, and in scan shift mode `runs/model-2.rst`). The port nets' wire resistance (at most 1.74 ps of delay), coupling, and a top with a clock tree of its own are not covered, and the 5 ps allowance leaves the top a margin to keep at the block's ports (`doc/integration.rst`, Timing).
