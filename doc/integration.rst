@@ -73,9 +73,11 @@ Every input is registered at the edge and every output, ready outputs included, 
 
 The clock enters at ``clk`` in the middle of the west edge. The block's registers are reached after the insertion delay that the timing models state; the SRAM macros are clocked about 50 ps earlier. Balance the block's clock pin against your own registers using the Liberty models, each of which was written with one corner loaded. ``make eco-check`` and ``make handoff`` hold every clock arc of the three models in order (slow above typical above fast) and the models' constraints free of driving cells, because a view written with several corners loaded or with the port's driving cell would show a fast clock-to-output that is too slow and hide a hold miss at your level.
 
-The timing models carry the block's delays without on-chip variation. Apply the same 5% derate to the model's arcs as to your own cells (``set_timing_derate`` on every cell, the model included), because the models' clock-to-output arcs would otherwise be about 5% too fast. Timed without the derate on the model, the outputs showed up to 23 ps more setup slack and up to 27 ps more hold slack than the netlist view (run ``model-1``).
+The timing models carry the block's delays without on-chip variation. Apply the same 5% derate to the model's arcs as to your own cells (``set_timing_derate`` on every cell, the model included), because the models' clock-to-output arcs would otherwise be about 5% too fast. Timed without the derate on the model, the outputs showed up to 25 ps more setup slack and up to 24 ps more hold slack than the netlist view at SS (run ``model-3``).
 
-``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin with no tree of its own, and each corner and mode is timed in a session of its own. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold. In run ``model-1`` the model gave up to 1.75 ps more setup slack at the inputs and up to 3.33 ps more hold slack at the outputs (FF), and less slack everywhere else, so keep 5 ps of hold margin at the block's ports when you time your level with the models. The same models serve your scan shift mode, since every port showed the same differences in shift mode as in functional mode (run ``model-2``). In shift mode they also hold the sample and command inputs to the checks of the functional mode, which your level meets anyway. When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Add the block's side of each such net as a load on your net, as ``make model-timing`` does (up to 3.4 fF, on ``ref_valid``), or extract those nets whole at your level.
+``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin with no tree of its own, and each corner and mode is timed in a session of its own. The netlist view carries the block's full network of every port net, the clock's included. The model may show at most 6 ps more slack than the netlist view at any port, in setup or in hold, so keep 6 ps of hold margin at the block's inputs when you time your level with the models. In run ``model-3`` the outputs agreed within 0.6 ps. At the inputs the models showed up to 5.69 ps more hold slack at SS, 3.93 ps at TT and 2.95 ps at FF, with a DFFHQNx1 driving each input, and 2.72 ps at SS with a DFFHQNx3. A Liberty pin carries the port net's wire as a lumped capacitance, so a model cannot show how the net's resistance shields your driving cell, and a weak driver switches faster on the real net than on the model. The same models serve your scan shift mode, since every port showed the same differences in shift mode as in functional mode (runs ``model-2`` and ``model-3``).
+
+When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Write the block's network of each such net into your own net's parasitics, as ``make model-timing`` does (``tests/model_timing/port_spef.py``), or extract those nets whole at your level. Without them the block's registers are clocked early by the delay of the clock's port net (about 2 ps at SS).
 
 Reset and scan
 --------------
@@ -84,7 +86,7 @@ Reset and scan
 
 For test, ``scan_en`` high selects shift mode, in which the 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. Every flop is a scan flop, and the clock gates pass the clock while ``scan_en`` is high. Chains invert where the kit's scan flop has only an inverting output; a shift simulation of every chain on the final netlist is part of ``make checks``.
 
-The timing models have no arc on ``scan_en``, because both timed modes hold it constant. It fans out to every scan flop and clock gate through a chain of buffers, so it must settle 1,108 ps before a clock edge at ``clk`` and stay 295 ps after it at SS (681 ps and 179 ps at FF, run ``model-1``). Change it only with that much time around the edges, which is more than one functional cycle.
+The timing models have no arc on ``scan_en``, because both timed modes hold it constant. It fans out to every scan flop and clock gate through a chain of buffers, so it must settle 1,117 ps before a clock edge at ``clk`` and stay 298 ps after it at SS (690 ps and 178 ps at FF, run ``model-3``). Change it only with that much time around the edges, which is more than one functional cycle.
 
 Power
 -----

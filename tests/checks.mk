@@ -251,10 +251,11 @@ manifest-check-broken:
 # Timing models against the netlist view
 # A harness puts a register beyond every port of the ECO'd block, and each corner and mode is timed in a
 # session of its own, once with the block's timing model and once with its netlist and parasitics. The model
-# may show at most MODEL_TIMING_ALLOW ps more slack than the netlist view at any port, in setup or in hold.
-# The models are written in functional mode, and must also serve the top's scan shift mode.
+# may show at most MODEL_TIMING_ALLOW ps more slack than the netlist view at any port, in setup or in hold,
+# which is the hold margin that doc/integration.rst asks the top to keep at the block's ports. The models
+# are written in functional mode, and must also serve the top's scan shift mode.
 MODEL_TIMING_DIR ?= $(CHECK_DIR)/model_timing
-MODEL_TIMING_ALLOW ?= 5
+MODEL_TIMING_ALLOW ?= 6
 MODEL_TIMING_CORNERS = slow fast typical
 MODEL_TIMING_MODES = func shift
 TIME_PORTS = sta -no_init -no_splash -exit tests/model_timing/time_ports.tcl
@@ -266,7 +267,7 @@ model_libs = $(if $(filter slow,$(1)),$(LATE_LIB_SLOW),$(if $(filter fast,$(1)),
 # Time one view: $(call time_ports,CORNER,MODE,VIEW,MODEL_DERATE,TABLE)
 define time_ports
 TIMING_LIBS="$(call model_libs,$(1))" TIMING_MODE=$(2) BLOCK_VIEW=$(3) BLOCK_MODEL=$(ECO_VIEW_DIR)/$(DESIGN_TOP)_$(1).lib \
-  BLOCK_NETLIST=$(ECO_DIR)/7_eco.v BLOCK_SPEF=$(call model_spef,$(1)) PORT_LOADS=$(MODEL_TIMING_DIR)/port_loads_$(1).tcl \
+  BLOCK_NETLIST=$(ECO_DIR)/7_eco.v BLOCK_SPEF=$(call model_spef,$(1)) HARNESS_SPEF=$(MODEL_TIMING_DIR)/harness_$(1).spef \
   HARNESS=$(MODEL_TIMING_DIR)/harness.v MODEL_DERATE=$(4) PORT_SLACKS=$(MODEL_TIMING_DIR)/$(5).csv \
   $(TIME_PORTS) > $(MODEL_TIMING_DIR)/$(5).log 2>&1 || { tail -n 20 $(MODEL_TIMING_DIR)/$(5).log; exit 1; }; \
 grep '^time_ports: ' $(MODEL_TIMING_DIR)/$(5).log | sed 's/^/$(5): /'
@@ -277,9 +278,8 @@ model-timing:
 	@rm -rf $(MODEL_TIMING_DIR)
 	@mkdir -p $(MODEL_TIMING_DIR)
 	@python3 tests/model_timing/harness.py --netlist $(ECO_DIR)/7_eco.v --out $(MODEL_TIMING_DIR)/harness.v
-	@for corner in $(MODEL_TIMING_CORNERS); do \
-	  python3 tests/model_timing/port_loads.py --spef $(ECO_DIR)/7_eco_$$(echo $$corner | sed 's/typical/slow/').spef \
-	    --harness $(MODEL_TIMING_DIR)/harness.v --out $(MODEL_TIMING_DIR)/port_loads_$$corner.tcl || exit 1; done
+	@$(foreach corner,$(MODEL_TIMING_CORNERS),python3 tests/model_timing/port_spef.py --spef $(call model_spef,$(corner)) \
+	  --harness $(MODEL_TIMING_DIR)/harness.v --out $(MODEL_TIMING_DIR)/harness_$(corner).spef && ) true
 	@echo "model_timing: $(words $(foreach corner,$(MODEL_TIMING_CORNERS),$(MODEL_TIMING_MODES))) netlist sessions side by side, then the models"
 	@pids=""; \
 	$(foreach corner,$(MODEL_TIMING_CORNERS),$(foreach mode,$(MODEL_TIMING_MODES),\

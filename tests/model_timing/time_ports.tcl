@@ -11,7 +11,7 @@ read_verilog $::env(HARNESS)
 link_design dmvr_harness
 if {$::env(BLOCK_VIEW) eq "netlist"} {
   read_spef -path u_dmvr $::env(BLOCK_SPEF)
-  source $::env(PORT_LOADS)
+  read_spef $::env(HARNESS_SPEF)
 }
 
 # Clock and margins of the mode
