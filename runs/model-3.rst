@@ -65,3 +65,6 @@ Both modes gave the same ranges to within 0.01 ps. The self-test, the slow model
 
 Not checked
     Coupling is grounded, not timed as crosstalk. The top's own clock tree, its wires to the block's pins and its driving cells are not modelled beyond the two registers above.
+
+Correction
+    The cause given above is wrong, and so are this run's figures for the inputs. Each launch register of the harness feeds its QN back to its own D, so that D pin loads the port net, but ``port_spef.py`` left it out of the network that it wrote for the net, and a pin that is not a node of a net's parasitics carries no load in the timer. In the netlist view the DFFHQNx1 therefore drove 0.55 fF less than in the model view and switched 3.8 ps sooner; the port net's resistance played no measurable part. `model-4 <model-4.rst>`_ finds the fault, corrects the harness and repeats the run: the models then show at most 0.39 ps more slack than the netlist view at any port, and the allowance goes back to 5 ps.

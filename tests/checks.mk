@@ -255,7 +255,7 @@ manifest-check-broken:
 # which is the hold margin that doc/integration.rst asks the top to keep at the block's ports. The models
 # are written in functional mode, and must also serve the top's scan shift mode.
 MODEL_TIMING_DIR ?= $(CHECK_DIR)/model_timing
-MODEL_TIMING_ALLOW ?= 6
+MODEL_TIMING_ALLOW ?= 5
 MODEL_TIMING_CORNERS = slow fast typical
 MODEL_TIMING_MODES = func shift
 TIME_PORTS = sta -no_init -no_splash -exit tests/model_timing/time_ports.tcl
@@ -294,7 +294,8 @@ model-timing:
 	exit $$status
 
 # Bad input: the model timed without the 5% derate on its own arcs, which counts the block's clock tree
-# and output paths too fast, must fail against the netlist view of make model-timing
+# and output paths too fast, must fail against the netlist view of make model-timing; and a harness with a
+# load on a port net that its parasitics leave out must stop the parasitics' writer
 model-timing-broken:
 	@$(call time_ports,slow,func,model,off,broken_slow)
 	@if python3 tests/model_timing/compare.py --netlist $(MODEL_TIMING_DIR)/netlist_slow_func.csv \
@@ -304,8 +305,73 @@ model-timing-broken:
 	@cat $(MODEL_TIMING_DIR)/broken.log
 	@grep -q 'above the allowance' $(MODEL_TIMING_DIR)/broken.log
 	@echo "model_timing: the underated model fails, as it must"
+	@sed 's/^endmodule/  BUFx2_ASAP7_75t_L extra_load (.A(launch_rst_n), .Y());\nendmodule/' $(MODEL_TIMING_DIR)/harness.v \
+	  > $(MODEL_TIMING_DIR)/harness_spoiled.v
+	@if python3 tests/model_timing/port_spef.py --spef $(call model_spef,slow) --harness $(MODEL_TIMING_DIR)/harness_spoiled.v \
+	    --out $(MODEL_TIMING_DIR)/harness_spoiled.spef > $(MODEL_TIMING_DIR)/broken_spef.log; then \
+	  cat $(MODEL_TIMING_DIR)/broken_spef.log; echo "model_timing: FAIL: a harness load left out of the parasitics passed"; exit 1; fi
+	@cat $(MODEL_TIMING_DIR)/broken_spef.log
+	@grep -q "harness pins \['extra_load:A'\] are not in its network" $(MODEL_TIMING_DIR)/broken_spef.log
+	@echo "model_timing: a harness load left out of the port net's parasitics fails, as it must"
+
+# Timing models against other drivers at the ports
+# make model-timing drives each input straight from a DFFHQNx1 and takes the clock at the pin. The same
+# comparison, with the same allowance, is made here at SS and FF in functional mode (the modes agreed to
+# 0.01 ps in make model-timing) for other cells that a top may put at the ports. Each entry names the
+# registers, a cell between each launch register and its input pin, and a cell that drives the block's
+# clock pin alone, as the last buffer of a top's clock tree would ('-' for none). Every netlist and model
+# session pair is one job, MODEL_DRIVER_JOBS at a time; each session holds under 1 GB.
+MODEL_DRIVER_DIR ?= $(CHECK_DIR)/model_drivers
+MODEL_DRIVER_JOBS ?= 12
+MODEL_DRIVER_CORNERS = slow fast
+MODEL_DRIVERS = x2/DFFHQNx2/-/- x3/DFFHQNx3/-/- buf2/DFFHQNx1/BUFx2/- buf4/DFFHQNx1/BUFx4/- \
+  inv1/DFFHQNx1/INVx1/- invp67/DFFHQNx1/INVxp67/- hb1/DFFHQNx1/HB1xp67/- clk2/DFFHQNx1/-/BUFx2 \
+  clk4/DFFHQNx1/-/BUFx4 clk12/DFFHQNx1/-/BUFx12f clk2buf2/DFFHQNx1/BUFx2/BUFx2
+model_driver_names = $(foreach entry,$(MODEL_DRIVERS),$(firstword $(subst /, ,$(entry))))
+model_driver_field = $(word $(2),$(subst /, ,$(filter $(1)/%,$(MODEL_DRIVERS))))
+model_driver_option = $(if $(filter-out -,$(call model_driver_field,$(1),$(2))),$(3) $(call model_driver_field,$(1),$(2)))
+
+# The ECO's results are named in the recipes, since eco/eco.mk is read after this file
+$(MODEL_DRIVER_DIR)/%/harness.v: tests/model_timing/harness.py
+	@mkdir -p $(@D)
+	@python3 tests/model_timing/harness.py --netlist $(ECO_DIR)/7_eco.v --out $@ --flop $(call model_driver_field,$*,2) \
+	  $(call model_driver_option,$*,3,--driver) $(call model_driver_option,$*,4,--clock-driver) > $@.log \
+	  || { cat $@.log; exit 1; }
+	@sed 's/^/$*: /' $@.log
+
+# One corner's parasitics and sessions: $(call model_driver_rules,CORNER); the variables that later files
+# set are left for the recipe to expand
+define model_driver_rules
+$(MODEL_DRIVER_DIR)/%/harness_$(1).spef: $(MODEL_DRIVER_DIR)/%/harness.v tests/model_timing/port_spef.py
+	@python3 tests/model_timing/port_spef.py --spef $$(call model_spef,$(1)) --harness $$< --out $$@ > $$@.log \
+	  || { cat $$@.log; exit 1; }
+
+$(MODEL_DRIVER_DIR)/%/netlist_$(1).csv: $(MODEL_DRIVER_DIR)/%/harness_$(1).spef
+	@for view in netlist model; do \
+	  TIMING_LIBS="$$(call model_libs,$(1))" TIMING_MODE=func BLOCK_VIEW=$$$$view \
+	  BLOCK_MODEL=$$(ECO_VIEW_DIR)/$$(DESIGN_TOP)_$(1).lib BLOCK_NETLIST=$$(ECO_DIR)/7_eco.v \
+	  BLOCK_SPEF=$$(call model_spef,$(1)) HARNESS_SPEF=$$< HARNESS=$$(@D)/harness.v MODEL_DERATE=on \
+	  PORT_SLACKS=$$(@D)/$$$${view}_$(1).csv $$(TIME_PORTS) > $$(@D)/$$$${view}_$(1).log 2>&1 \
+	  || { tail -n 20 $$(@D)/$$$${view}_$(1).log; exit 1; }; done
+endef
+$(foreach corner,$(MODEL_DRIVER_CORNERS),$(eval $(call model_driver_rules,$(corner))))
+
+.PRECIOUS: $(MODEL_DRIVER_DIR)/%/harness.v $(foreach corner,$(MODEL_DRIVER_CORNERS),$(MODEL_DRIVER_DIR)/%/harness_$(corner).spef)
+.PHONY: model-timing-drivers model-driver-tables
+model-driver-tables: $(foreach name,$(model_driver_names),$(foreach corner,$(MODEL_DRIVER_CORNERS),\
+  $(MODEL_DRIVER_DIR)/$(name)/netlist_$(corner).csv))
+
+model-timing-drivers:
+	@rm -rf $(MODEL_DRIVER_DIR)
+	@$(MAKE) --no-print-directory -j$(MODEL_DRIVER_JOBS) model-driver-tables
+	@status=0; for name in $(model_driver_names); do for corner in $(MODEL_DRIVER_CORNERS); do \
+	  python3 tests/model_timing/compare.py --netlist $(MODEL_DRIVER_DIR)/$$name/netlist_$$corner.csv \
+	    --model $(MODEL_DRIVER_DIR)/$$name/model_$$corner.csv --allow $(MODEL_TIMING_ALLOW) \
+	    --label "$$name $$corner" || status=1; done; done; \
+	exit $$status
 
 # All own checks
 .PHONY: checks
 checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
-  equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken model-timing model-timing-broken
+  equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken model-timing model-timing-broken \
+  model-timing-drivers

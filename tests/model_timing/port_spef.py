@@ -67,8 +67,8 @@ def rename(node, name, key, names, harness_net, harness_pin):
 
 
 # Write one harness net: ground capacitance at each node, coupling grounded at this net's own node
-# The harness registers that share the clock net are tied to its port node with a negligible resistance,
-# since they take the clock at the block's pin.
+# Harness pins beyond the block's network (the registers that share the clock net, and a launch register's
+# own D) are tied to the driving node with a negligible resistance.
 def write_net(name, net, names, harness_net, port_node, head, taps):
     lines = [f"*D_NET {harness_net} {net['total']:.6g}", "*CONN"] + head
     lines += [f"*I {tap} I" for tap in taps]
@@ -105,6 +105,78 @@ def write_net(name, net, names, harness_net, port_node, head, taps):
     return lines, resistance
 
 
+# Read the harness: the net that meets each port bit of the block, the pin that drives or takes it, the
+# registers on the block's clock net, and the clock net's driver
+# Each input is driven by its launch register's QN, or by the driving cell <bit>_drv where there is one,
+# and each output is taken by its capture register's D. The block's clock comes from the clk port, which
+# the harness registers share, or from clk_drv, which drives the block alone.
+# A launch register without a driving cell feeds its QN back to its own D, which loads the port net too:
+# that pin is tied to the driving node, as the registers on the clock are, since a pin left out of a net's
+# parasitics carries no load in the timer.
+def read_harness(path, harness):
+    instance = re.search(rf"\b\w+ {INSTANCE} \((.*?)\);", harness, re.DOTALL)
+    if not instance:
+        raise ValueError(f"{path}: no instance {INSTANCE}")
+    connections = dict(re.findall(r"\.(\w+)\((\w+)\)", instance.group(1)))
+    missing = [port for port in THROUGH if port not in connections]
+    if missing:
+        raise ValueError(f"{path}: {INSTANCE} has no connection for {missing}")
+    widths = {net: int(high) + 1 for high, net in re.findall(r"wire \[(\d+):0\] (\w+);", harness)}
+    nets = {port: connections[port] for port in THROUGH}
+    pins = {}
+    for port, net in connections.items():
+        if port in THROUGH:
+            continue
+        side = net.split("_")[0]
+        if side not in ("launch", "capture") or net != f"{side}_{port}":
+            raise ValueError(f"{path}: port {port} meets net {net}")
+        indices = range(widths[net]) if net in widths else [None]
+        for index in indices:
+            bit = port if index is None else f"{port}[{index}]"
+            cell = net if index is None else f"{net}_{index}"
+            if side == "capture":
+                pin = (f"{cell}_reg:D", "I", [])
+            elif f" {cell}_drv (" in harness:
+                pin = (f"{cell}_drv:Y", "O", [])
+            else:
+                pin = (f"{cell}_reg:QN", "O", [f"{cell}_reg:D"])
+            if f" {pin[0].split(':')[0]} (" not in harness:
+                raise ValueError(f"{path}: no instance {pin[0].split(':')[0]} for {bit}")
+            nets[bit] = net if index is None else f"{net}[{index}]"
+            pins[bit] = pin
+    if not pins:
+        raise ValueError(f"{path}: no launch or capture net found")
+    registers = re.findall(r"\b(\w+_reg) \(\.CLK\(clk\)", harness)
+    if len(registers) != len(pins):
+        raise ValueError(f"{path}: {len(registers)} registers on the clock port for {len(pins)} port nets")
+    # The registers share the block's clock net unless a clock driver feeds the block alone
+    if " clk_drv (" in harness:
+        if connections["clk"] != "clk_block":
+            raise ValueError(f"{path}: clk_drv does not drive the block's clock pin alone")
+        return nets, pins, [], (["*I clk_drv:Y O"], "clk_drv:Y")
+    return nets, pins, registers, (["*P clk I"], "clk")
+
+
+# The harness pins on each net, the block's excepted: {net: {instance:pin}}
+def harness_pins(harness):
+    found = {}
+    for instance, body in re.findall(r"^\s*\w+ (\w+) \((.*?)\);", harness, re.MULTILINE | re.DOTALL):
+        if instance == INSTANCE:
+            continue
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            found.setdefault(net.strip(), set()).add(f"{instance}:{pin}")
+    return found
+
+
+# Every harness pin on a port net must be a node of the network written for it, since a pin left out
+# carries no load in the timer
+def check_pins(harness_net, net_lines, found):
+    written = {line.split()[1] for line in net_lines if line.startswith("*I ")}
+    missing = sorted(found.get(harness_net, set()) - written)
+    if missing:
+        raise ValueError(f"net {harness_net}: harness pins {missing[:3]} are not in its network")
+
+
 # Parasitics read under the block's instance are not used on a net that crosses a port, because the
 # timer looks them up on the harness net. Each port net's network, the clock's and scan_en's included,
 # is written for the harness net instead.
@@ -116,39 +188,30 @@ def main():
     args = parser.parse_args()
     try:
         harness = Path(args.harness).read_text()
-        sides = {match.group(1): match.group(2)
-                 for match in re.finditer(r"\.(\w+)\((launch|capture)_(\w+)\)", harness)}
-        bits = {match.group(2): match.group(1)
-                for match in re.finditer(r"\.D\((launch|capture)_(\w+(?:\[\d+\])?)\)", harness)}
-        bits = {bit: side for bit, side in bits.items() if bit.split("[")[0] in sides}
-        if not bits:
-            raise ValueError(f"{args.harness}: no launch or capture net found")
-        clocked = re.findall(r"\b(\w+_reg) \(\.CLK\(clk\)", harness)
-        if len(clocked) != len(bits):
-            raise ValueError(f"{args.harness}: {len(clocked)} registers on clk for {len(bits)} port nets")
-        header, names, nets = read_block(args.spef, set(bits) | set(THROUGH))
-        missing = sorted((set(bits) | set(THROUGH)) - set(nets))
+        nets, pins, clocked, clock_head = read_harness(args.harness, harness)
+        found = harness_pins(harness)
+        header, names, block = read_block(args.spef, set(nets))
+        missing = sorted(set(nets) - set(block))
         if missing:
             raise ValueError(f"{args.spef}: no network for {len(missing)} port nets, such as {missing[:3]}")
         lines = [line for line in header if not line.startswith("*DESIGN ")]
         lines.insert(1, '*DESIGN "dmvr_harness"')
         lines.append("")
         largest = (0.0, "")
-        for name in sorted(nets):
+        for name in sorted(block):
             if name in THROUGH:
                 taps = [f"{cell}:CLK" for cell in clocked] if name == "clk" else []
-                net_lines, resistance = write_net(name, nets[name], names, name, name, [f"*P {name} I"], taps)
+                head, node = clock_head if name == "clk" else ([f"*P {name} I"], name)
+                net_lines, resistance = write_net(name, block[name], names, nets[name], node, head, taps)
             else:
-                side = bits[name]
-                base, index = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", name).groups()
-                cell = f"{side}_{base}_{index}" if index is not None else f"{side}_{base}"
-                pin = f"{cell}_reg:{'QN' if side == 'launch' else 'D'}"
-                net_lines, resistance = write_net(name, nets[name], names, f"{side}_{name}", pin,
-                                                  [f"*I {pin} {'O' if side == 'launch' else 'I'}"], [])
+                pin, direction, taps = pins[name]
+                net_lines, resistance = write_net(name, block[name], names, nets[name], pin,
+                                                  [f"*I {pin} {direction}"], taps)
+            check_pins(nets[name], net_lines, found)
             lines += net_lines + [""]
             largest = max(largest, (resistance, name))
         Path(args.out).write_text("\n".join(lines))
-        print(f"port_spef: {len(nets)} port nets written to {args.out}, largest wire resistance "
+        print(f"port_spef: {len(block)} port nets written to {args.out}, largest wire resistance "
               f"{largest[0]:.0f} ohm on {largest[1]}")
     except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
         print(f"port_spef: FAIL  {error}")

@@ -33,7 +33,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist with the full parasitics of every port net at all three corners in both modes (`make model-timing`, optimistic by at most 5.69 ps, at the inputs' hold at SS, against the 6 ps of margin that `doc/integration.rst` asks the top to keep, `runs/model-3.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist with the full parasitics of every port net at all three corners in both modes (`make model-timing`, optimistic by at most 0.39 ps against the 5 ps of hold margin that `doc/integration.rst` asks the top to keep, and by at most 0.62 ps with eleven other arrangements of registers, input drivers and a clock buffer in `make model-timing-drivers`, `runs/model-4.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
@@ -42,7 +42,7 @@ Open, each listed in `signoff/pending` where it has a key:
 - Repeatability across machines: the builds of `rebuild-2` and `rebuild-3` equal `runs/manifest.sha256` in all 21 results, but both ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`). The other 155 windows are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
-- The hand-off timing models are held to the netlist view only in a harness whose registers take the clock at the pin, with a DFFHQNx1 driving each input (`runs/model-3.rst`). Their input hold is optimistic by up to 5.69 ps at SS, because a Liberty pin lumps the port net's wire, so the top must keep 6 ps of hold margin at the block's inputs (`doc/integration.rst`, Timing). Other driving cells were tried only once (a DFFHQNx3, 2.72 ps), and coupling and a top with a clock tree of its own are not covered.
+- The hand-off timing models are held to the netlist view with the drivers named in `runs/model-4.rst`, one buffer standing for the top's clock tree. Crosstalk is not timed, since the timer grounds coupling capacitance, as sign-off's timing does, and the top's wires to the pins are not modelled. An earlier fault of the harness (its registers' own inputs left out of the port nets' parasitics) made the models look up to 5.69 ps optimistic in `runs/model-3.rst`, and the allowance was raised to 6 ps for it; `runs/model-4.rst` finds the fault, adds a check that stops on it, and sets the allowance back to 5 ps.
 
 ## Using it
 
@@ -55,7 +55,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, the timing models against the netlist view, and the self-tests of `make drc-tiles` and `make manifest-check` |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset run, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, the timing models against the netlist view with several drivers, and the self-tests of `make drc-tiles` and `make manifest-check` |
 | `make manifest`, `make manifest-check` | The SHA-256 of 21 results of `make signoff` written into `runs/manifest.sha256`, and a build compared with it file by file, with its self-test `make manifest-check-broken`, which `make checks` runs |
 | `make drc-draws`, `make drc-windows` | Sign-off's drc check alone on the seeds of `DRC_SEEDS`, and the count of die windows that those draws and the whole run covered, with its self-test `make drc-windows-broken` |
 | `make drc-tiles` | The kit's DRC deck on every window of the die, one clip each, with the latch-up condition on the whole die (about 40 minutes on 12 cores, after `make signoff`), with its self-test `make drc-tiles-broken`, which `make checks` runs |
@@ -64,6 +64,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make eco-frozen-netlist`, `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
 | `make model-timing` | The hand-off timing models against the ECO'd netlist and parasitics at every port, in functional and scan shift mode, each corner and mode in a session of its own, with its self-test `make model-timing-broken`; both are part of `make checks` |
+| `make model-timing-drivers` | The same comparison at SS and FF with other registers, a cell at each input or a buffer on the clock pin, `MODEL_DRIVER_JOBS` sessions at a time (6 minutes with 12); part of `make checks` |
 | `make eco-frozen-netlist` | Sign-off's frozen check of the ECO's ports, netlist, logic and clock tree against the signed layout's netlist (also run by `make signoff`) |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
 
