@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """What the late kit ECO must leave alone, compared between the signed layout and the ECO's layout.
 
-Outline (die area and rows), pins (every shape and place) and macros (master, place and orientation)
-must be unchanged. Standard cells are counted as resized, added, removed and moved, and nets whose
-routing changed are counted; these counts are reported, not judged. With --self-test the check
-also runs on spoiled copies of the start (a macro moved, a pin moved, the die grown) and requires
-each to fail.
+Outline (units, die area and rows), pins (every shape and place) and macros (master, place and
+orientation) must be unchanged, and no standard cell of the start may be moved or removed, since the
+ECO may only resize cells and add new ones. Fill and decap cells are left out of that rule and counted
+apart, because a new cell takes the place of fill. Standard cells are counted as resized, added, removed
+and moved, and nets whose routing changed are counted. With --self-test the check also runs on spoiled
+copies of the start (a macro moved, a pin moved, the die grown, the units changed, a cell moved, a
+cell removed) and requires each to fail.
 """
 
 import argparse
@@ -18,6 +20,7 @@ ENTRY = re.compile(r"^\s*-\s+(.*?);\s*$", re.MULTILINE | re.DOTALL)
 COMPONENT = re.compile(r"^(\S+)\s+(\S+)(.*)$", re.DOTALL)
 PLACE = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 MACRO_PREFIX = "fakeram"
+FILL = re.compile(r"^(DECAP|FILLER)")
 
 
 def section(text, name, path):
@@ -34,10 +37,11 @@ def section(text, name, path):
 def read_layout(path):
     """Outline, pins, components and nets of one DEF."""
     text = Path(path).read_text()
+    units = re.findall(r"^UNITS DISTANCE MICRONS \d+ ;$", text, re.MULTILINE)
     die = re.findall(r"^DIEAREA .*;$", text, re.MULTILINE)
     rows = re.findall(r"^ROW .*;$", text, re.MULTILINE)
-    if len(die) != 1 or not rows:
-        raise ValueError(f"{path}: {len(die)} DIEAREA lines and {len(rows)} ROW lines")
+    if len(units) != 1 or len(die) != 1 or not rows:
+        raise ValueError(f"{path}: {len(units)} UNITS lines, {len(die)} DIEAREA lines and {len(rows)} ROW lines")
     pins = {}
     for entry in section(text, "PINS", path):
         pins[entry.split()[0]] = entry
@@ -51,12 +55,14 @@ def read_layout(path):
     nets = {}
     for entry in section(text, "NETS", path):
         nets[entry.split()[0]] = entry
-    return {"die": die[0], "rows": rows, "pins": pins, "components": components, "nets": nets}
+    return {"units": units[0], "die": die[0], "rows": rows, "pins": pins, "components": components, "nets": nets}
 
 
 def compare(start, final):
     """Failures of what must be unchanged, and the counts of what changed."""
     failures = []
+    if start["units"] != final["units"]:
+        failures.append(f"units: {start['units']} became {final['units']}")
     if start["die"] != final["die"]:
         failures.append(f"die area: {start['die']} became {final['die']}")
     if start["rows"] != final["rows"]:
@@ -64,7 +70,7 @@ def compare(start, final):
     for name in sorted(set(start["pins"]) | set(final["pins"])):
         if start["pins"].get(name) != final["pins"].get(name):
             failures.append(f"pin {name}: {start['pins'].get(name, 'absent')} became {final['pins'].get(name, 'absent')}")
-    counts = {"cells_resized": 0, "cells_added": 0, "cells_removed": 0, "cells_moved": 0}
+    counts = {"cells_resized": 0, "cells_added": 0, "cells_removed": 0, "cells_moved": 0, "fill_changed": 0}
     macros = 0
     for name in sorted(set(start["components"]) | set(final["components"])):
         before = start["components"].get(name)
@@ -75,15 +81,20 @@ def compare(start, final):
             if before != after:
                 failures.append(f"macro {name}: {before} became {after}")
             continue
+        if any(cell and FILL.match(cell[0]) for cell in (before, after)):
+            counts["fill_changed"] += before != after
+            continue
         if before is None:
             counts["cells_added"] += 1
         elif after is None:
             counts["cells_removed"] += 1
+            failures.append(f"cell {name} ({before[0]}) removed")
         else:
             if before[0] != after[0]:
                 counts["cells_resized"] += 1
             if before[1] != after[1]:
                 counts["cells_moved"] += 1
+                failures.append(f"cell {name}: {before[1]} became {after[1]}")
     if macros == 0:
         failures.append("no macro found in either layout")
     counts["nets_changed"] = sum(1 for name in set(start["nets"]) | set(final["nets"])
@@ -108,6 +119,15 @@ def spoiled_copies(start):
     last = corners[-1]
     grown = start["die"][:last.start()] + f"( {int(last.group(1)) + 540} {last.group(2)} )" + start["die"][last.end():]
     copies.append(("die 540 units wider", dict(start, die=grown)))
+    copies.append(("units doubled", dict(start, units=re.sub(r"\d+", lambda m: str(2 * int(m.group())), start["units"]))))
+    cell = next(name for name, item in sorted(start["components"].items())
+                if not item[0].startswith(MACRO_PREFIX) and not FILL.match(item[0]))
+    shifted = dict(start["components"])
+    master, (status, x, y, orient) = shifted[cell]
+    shifted[cell] = (master, (status, str(int(x) + 54), y, orient))
+    copies.append((f"cell {cell} moved 54 units east", dict(start, components=shifted)))
+    removed = {name: item for name, item in start["components"].items() if name != cell}
+    copies.append((f"cell {cell} removed", dict(start, components=removed)))
     return copies
 
 
@@ -131,7 +151,7 @@ def main():
     ok = not failures
     if args.self_test:
         for label, copy in spoiled_copies(start):
-            caught = bool(compare(copy, start)[0])
+            caught = bool(compare(start, copy)[0])
             print(f"check_frozen: self-test, {label}: {'caught' if caught else 'MISSED'}")
             ok = ok and caught
     print(f"check_frozen: {'PASS' if ok else 'FAIL'}  {args.final} against {args.start}")

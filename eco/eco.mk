@@ -95,7 +95,7 @@ eco-check:
 	python3 eco/check_frozen.py --self-test $(LAYOUT_DIR)/6_final.def $(ECO_DIR)/7_eco.def
 	python3 tests/check_views.py --self-test $(ECO_VIEW_DIR)
 	@$(MAKE) --no-print-directory equiv-eco
-	python3 tests/check_clock.py --report $(ECO_FINAL_DIR)/reports/6_final.rpt --spec doc/specification.rst \
+	python3 tests/check_clock.py --self-test --sdc $(DESIGN_SDC) --period $(CLOCK_PERIOD_PS) --report $(ECO_FINAL_DIR)/reports/6_final.rpt --spec doc/specification.rst \
 	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
 
 eco-signoff:

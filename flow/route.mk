@@ -70,7 +70,7 @@ CLOCK_MAX_INSERTION_PS ?= 400
 
 .PHONY: route-check-clock
 route-check-clock: $(ROUTE_REPORTS)/6_final.rpt
-	python3 tests/check_clock.py --report $< --spec doc/specification.rst \
+	python3 tests/check_clock.py --self-test --sdc $(DESIGN_SDC) --period $(CLOCK_PERIOD_PS) --report $< --spec doc/specification.rst \
 	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
 
 # Hand-off views, each corner in a session of its own

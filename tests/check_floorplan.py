@@ -197,10 +197,33 @@ def check_macros(design, sizes, report):
     west = max(boxes[(r, b, "lo")][2] for r in "01" for b in "ab")
     east = min(boxes[(r, b, "hi")][0] for r in "01" for b in "ab")
     report("lo column west of hi column", west < east, "columns overlap or swap")
-    order = [boxes[(r, b, "lo")][1] for r, b in (("0", "a"), ("0", "b"), ("1", "a"), ("1", "b"))]
-    report("north to south: L0A, L0B, L1A, L1B", order == sorted(order, reverse=True), "stacking order differs")
-    gap = boxes[("0", "b", "lo")][1] - boxes[("1", "a", "lo")][3]
-    report(f"gap between the L0 and L1 pairs {gap:.1f} um", gap > 5.0, "more than 5 um expected")
+
+    # stacking and the L0-L1 gap in each column
+    for half in ("lo", "hi"):
+        order = [boxes[(r, b, half)] for r, b in (("0", "a"), ("0", "b"), ("1", "a"), ("1", "b"))]
+        stacked = all(upper[1] >= lower[3] - 0.001 for upper, lower in zip(order, order[1:]))
+        report(f"{half} column north to south: L0A, L0B, L1A, L1B", stacked, "stacking order differs or macros overlap")
+        gap = boxes[("0", "b", half)][1] - boxes[("1", "a", half)][3]
+        report(f"{half} column gap between the L0 and L1 pairs {gap:.1f} um", gap > 5.0, "more than 5 um expected")
+
+    # the template macro in the west region, level with the neighbor pins
+    if template:
+        box = macro_box(template[1], sizes, dbu)
+        everything = dict(boxes, template=box)
+        overlaps = [(first, second) for first in everything for second in everything if str(first) < str(second)
+                    and min(everything[first][2], everything[second][2]) > max(everything[first][0], everything[second][0]) + 0.001
+                    and min(everything[first][3], everything[second][3]) > max(everything[first][1], everything[second][1]) + 0.001]
+        report(f"macros overlapping: {len(overlaps)}", not overlaps, f"such as {overlaps[:1]}")
+        lo_west = min(boxes[(r, b, "lo")][0] for r in "01" for b in "ab")
+        report(f"template macro west of the lo column by {lo_west - box[2]:.1f} um", box[2] < lo_west,
+               "the west region expected")
+        neighbors = [pin["at"][1] / dbu for name, pin in design["pins"].items() if name.startswith("nbr_") and pin["at"]]
+        if neighbors:
+            level = (min(neighbors) + max(neighbors)) / 2
+            report(f"template macro from {box[1]:.1f} to {box[3]:.1f} um, neighbor pins centred at {level:.1f} um",
+                   box[1] <= level <= box[3], "level with the neighbor pins expected")
+        else:
+            report("neighbor pins found", False, "nbr_* pins expected")
 
     # keep-out along each pin edge, as deep as the placement blockages reach
     for (reference, bank, half), box in sorted(boxes.items()):
@@ -387,7 +410,7 @@ def run_checks(placed, floorplan, sizes, settings, quiet=False):
 
 
 def self_test(placed, floorplan, sizes, settings):
-    """Spoil a copy of the placement in three ways and require each to be caught."""
+    """Spoil copies of the placement and require each to be caught."""
     caught = 0
     rotated = copy.deepcopy(placed)
     name = next(n for n, c in rotated["components"].items() if c["master"] == "fakeram7_64x256")
@@ -398,14 +421,29 @@ def self_test(placed, floorplan, sizes, settings):
     broken = copy.deepcopy(placed)
     net = next(n for n, terms in broken["nets"].items() if ("PIN", "scan_out[0]") in terms)
     broken["nets"][net] = [term for term in broken["nets"][net] if term != ("PIN", "scan_out[0]")]
-    for label, spoiled in (("rotated macro", rotated), ("moved pin", moved), ("broken chain", broken)):
+    swapped = copy.deepcopy(placed)
+    names = {re.search(r"l([01][ab])_hi", n).group(1): n for n, c in swapped["components"].items()
+             if c["master"] == "fakeram7_64x256" and re.search(r"l[01][ab]_hi", n)}
+    first, second = swapped["components"][names["0a"]], swapped["components"][names["1b"]]
+    first["at"], second["at"] = second["at"], first["at"]
+    stacked = copy.deepcopy(placed)
+    names = {re.search(r"l([01][ab])_lo", n).group(1): n for n, c in stacked["components"].items()
+             if c["master"] == "fakeram7_64x256" and re.search(r"l[01][ab]_lo", n)}
+    stacked["components"][names["0b"]]["at"] = stacked["components"][names["0a"]]["at"]
+    shifted = copy.deepcopy(placed)
+    name = next(n for n, c in shifted["components"].items() if c["master"] == "fakeram7_128x64")
+    shifted["components"][name]["at"] = (shifted["die"][2] // 2, shifted["die"][3] // 2)
+    cases = (("rotated macro", rotated), ("moved pin", moved), ("broken chain", broken),
+             ("east column's L0A and L1B swapped", swapped), ("macro placed on another", stacked),
+             ("template macro in the spine", shifted))
+    for label, spoiled in cases:
         print(f"check_floorplan: self-test with a {label}")
         if not all(run_checks(spoiled, floorplan, sizes, settings, quiet=True)):
             caught += 1
             print(f"check_floorplan: self-test caught the {label}")
         else:
             print(f"check_floorplan: self-test MISSED the {label}")
-    return caught == 3
+    return caught == len(cases)
 
 
 def main():

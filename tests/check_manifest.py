@@ -34,7 +34,8 @@ def write(manifest, files, note):
 
 
 # Compare the build with the manifest; returns the number of faults
-def compare(manifest, spoil):
+# Where the build's list of results is given, the manifest must list exactly those files.
+def compare(manifest, spoil, files):
     faults = 0
     entries = []
     for number, line in enumerate(Path(manifest).read_text().splitlines(), 1):
@@ -49,6 +50,14 @@ def compare(manifest, spoil):
     if not entries:
         print(f"check_manifest: {manifest} lists no file")
         return faults + 1
+    if files:
+        listed = [name for _, name in entries]
+        missing = [name for name in files if name not in listed]
+        extra = [name for name in listed if name not in files]
+        if missing or extra or len(listed) != len(files):
+            print(f"check_manifest: the manifest lists {len(listed)} files and the build names {len(files)}; "
+                  f"not listed: {missing[:3]}, not named: {extra[:3]}")
+            faults += 1
     if spoil is not None:
         if spoil >= len(entries):
             print(f"check_manifest: --spoil {spoil} is past the {len(entries)} entries")
@@ -77,7 +86,7 @@ def main():
     parser.add_argument("--write", action="store_true", help="write the manifest of FILES")
     parser.add_argument("--note", default="", help="second header line of a written manifest")
     parser.add_argument("--spoil", type=int, help="alter this digest before comparing (self-test)")
-    parser.add_argument("files", nargs="*", help="files to list, with --write")
+    parser.add_argument("files", nargs="*", help="files to list with --write, or that the manifest must list")
     args = parser.parse_args()
     if args.write:
         if not args.files:
@@ -85,7 +94,7 @@ def main():
             return 1
         return write(args.manifest, args.files, args.note)
     try:
-        faults = compare(args.manifest, args.spoil)
+        faults = compare(args.manifest, args.spoil, args.files)
     except OSError as error:
         print(f"check_manifest: FAIL  {error}")
         return 1

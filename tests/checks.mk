@@ -237,16 +237,23 @@ manifest:
 	  --note "Results of make signoff, built from commit $$(git rev-parse --short HEAD)" $(MANIFEST_FILES)
 
 manifest-check:
-	python3 tests/check_manifest.py --manifest $(MANIFEST)
+	python3 tests/check_manifest.py --manifest $(MANIFEST) $(MANIFEST_FILES)
 
-# Bad input: the manifest with its first digest altered must fail
+# Bad input: the manifest with its first digest altered, and the manifest without its last entry, must fail
 manifest-check-broken:
 	@mkdir -p $(CHECK_DIR)
-	@if python3 tests/check_manifest.py --manifest $(MANIFEST) --spoil 0 > $(CHECK_DIR)/manifest_broken.log; then \
+	@if python3 tests/check_manifest.py --manifest $(MANIFEST) --spoil 0 $(MANIFEST_FILES) > $(CHECK_DIR)/manifest_broken.log; then \
 	  cat $(CHECK_DIR)/manifest_broken.log; echo "check_manifest: FAIL: the spoiled manifest passed"; exit 1; fi
 	@cat $(CHECK_DIR)/manifest_broken.log
 	@grep -qE '^check_manifest: FAIL  1 faults$$' $(CHECK_DIR)/manifest_broken.log
 	@echo "check_manifest: the spoiled manifest fails, as it must"
+	@sed '$$d' $(MANIFEST) > $(CHECK_DIR)/manifest_short.sha256
+	@if python3 tests/check_manifest.py --manifest $(CHECK_DIR)/manifest_short.sha256 $(MANIFEST_FILES) \
+	    > $(CHECK_DIR)/manifest_short.log; then \
+	  cat $(CHECK_DIR)/manifest_short.log; echo "check_manifest: FAIL: the shortened manifest passed"; exit 1; fi
+	@cat $(CHECK_DIR)/manifest_short.log
+	@grep -q 'not listed: \[' $(CHECK_DIR)/manifest_short.log
+	@echo "check_manifest: the shortened manifest fails, as it must"
 
 # Timing models against the netlist view
 # A harness puts a register beyond every port of the ECO'd block, and each corner and mode is timed in a
