@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With a synchronous reset, flops behind a clock gate that is off during reset never see a reset edge, so loader counters and template write state stay unknown.
      - high
      - Every gate is enabled while its unit is in reset. Control and handshake registers stay on the free-running clock.
-     - Four-state reset simulation, ``reset``, gate-level runs from random starts
+     - Four-state reset simulation of the RTL and of the routed netlist (``make xcheck``, ``make xcheck-gates``), ``reset``, gate-level runs from random starts
    * - R7
      - "Narrower or shorter than 16 is one subblock" made a 32x8 block one record where two 16x8 records are needed.
      - medium

@@ -75,7 +75,7 @@ The clock enters at ``clk`` in the middle of the west edge. The block's register
 
 The timing models carry the block's delays without on-chip variation. Apply the same 5% derate to the model's arcs as to your own cells (``set_timing_derate`` on every cell, the model included), because the models' clock-to-output arcs would otherwise be about 5% too fast. Timed without the derate on the model, the outputs showed up to 25 ps more setup slack and up to 24 ps more hold slack than the netlist view at SS (runs ``model-3`` and ``model-4``).
 
-``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin, and each corner and mode is timed in a session of its own. The netlist view carries the block's full network of every port net, the clock's included. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold, so keep 5 ps of hold margin at the block's inputs when you time your level with the models. In run ``model-4``, with a DFFHQNx1 driving each input, the models showed at most 0.39 ps more slack than the netlist view at any port, corner and mode, and where they differed more they were pessimistic (up to 4.87 ps of hold at ``cmd_data[52]``, SS). ``make model-timing-drivers`` repeats the comparison at SS and FF with other drivers: DFFHQNx2 and DFFHQNx3 registers; a BUFx2, BUFx4, INVx1, INVxp67 or HB1xp67 at each input; and a BUFx2, BUFx4 or BUFx12f driving the clock pin alone, as the last buffer of your clock tree would. None showed more than 0.62 ps of optimism (run ``model-4``). The same models serve your scan shift mode, since every port showed the same differences in shift mode as in functional mode (runs ``model-2`` and ``model-4``). Crosstalk is not timed, and your clock tree beyond its last buffer and your wires to the pins are not modelled.
+``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin, and each corner and mode is timed in a session of its own. The netlist view carries the block's full network of every port net, the clock's included. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold, so keep 5 ps of hold margin at the block's inputs when you time your level with the models. In run ``model-4``, with a DFFHQNx1 driving each input, the models showed at most 0.39 ps more slack than the netlist view at any port, corner and mode, and where they differed more they were pessimistic (up to 4.87 ps of hold at ``cmd_data[52]``, SS). ``make model-timing-drivers`` repeats the comparison at SS and FF with other drivers: DFFHQNx2 and DFFHQNx3 registers; a BUFx2, BUFx4, INVx1, INVxp67 or HB1xp67 at each input; and a BUFx2, BUFx4 or BUFx12f driving the clock pin alone, as the last buffer of your clock tree would. None showed more than 0.62 ps of optimism (run ``model-4``). The same models serve your scan shift mode. There the timer still times every register's data input, because the cells' setup and hold checks carry no condition on the scan enable, so shift mode times the same port paths as functional mode at 10 ns, and every port showed the same differences (runs ``model-2`` and ``model-4``). Crosstalk is not timed, and your clock tree beyond its last buffer and your wires to the pins are not modelled.
 
 When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Write the block's network of each such net into your own net's parasitics, as ``make model-timing`` does (``tests/model_timing/port_spef.py``), or extract those nets whole at your level. Without them the block's registers are clocked early by the delay of the clock's port net (about 2 ps at SS). Every pin of your own on such a net must be a node of that network too, since the timer gives a pin outside a net's parasitics no load; the harness's first version left its registers' own inputs out, which made the models look up to 5.69 ps optimistic (runs ``model-3`` and ``model-4``).
 

@@ -110,7 +110,7 @@ eco-frozen-netlist:
 .PHONY: equiv-eco
 equiv-eco:
 	@test -f $(ECO_DIR)/7_eco.odb -a -f $(SYNTH_NETLIST) || { echo "equiv-eco: $(ECO_DIR)/7_eco.odb or $(SYNTH_NETLIST) is missing"; exit 1; }
-	@rm -f $(CHECK_DIR)/equiv_eco/passed
+	@rm -f $(CHECK_DIR)/equiv_eco/passed $(CHECK_DIR)/equiv_eco/layout.v
 	@$(call equiv_built,$(ECO_DIR)/7_eco.odb,$(CHECK_DIR)/equiv_eco)
 	@$(EQUIV_VERDICT) $(CHECK_DIR)/equiv_eco --expect equal
 

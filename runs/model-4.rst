@@ -45,7 +45,7 @@ Result of ``make model-timing`` (3 minutes 23 s, 6 of 6 corners and modes passed
      - -0.28 to -0.09
      - -0.21 to +0.05
 
-Shift mode gave the same ranges as functional mode to within 0.01 ps. The outputs and ``scan_en``'s window (1,117.3 ps before and 297.5 ps after a clock edge at SS) are as in `model-3 <model-3.rst>`_, since no harness pin was missing on those nets. The model is never more than 0.39 ps optimistic; where it differs more, it is pessimistic (the hold of ``cmd_data[52]``, 4.87 ps at SS).
+Shift mode gave the same ranges as functional mode to within 0.01 ps. It times the same paths: holding the scan flops' SE pins at 1 removes no path, because the scan flop's setup and hold checks on D carry no condition on SE, so every port's setup slack in shift mode is its functional slack plus 9,057 ps and its hold slack is the same. The shift-mode comparison therefore adds only the longer period. The outputs and ``scan_en``'s window (1,117.3 ps before and 297.5 ps after a clock edge at SS) are as in `model-3 <model-3.rst>`_, since no harness pin was missing on those nets. The model is never more than 0.39 ps optimistic; where it differs more, it is pessimistic (the hold of ``cmd_data[52]``, 4.87 ps at SS).
 
 Other drivers at the ports
     ``make model-timing-drivers`` repeats the comparison at SS and FF in functional mode with eleven other arrangements, each in a harness of its own, with the same allowance: DFFHQNx2 and DFFHQNx3 as the registers; a BUFx2, BUFx4, INVx1, INVxp67 or HB1xp67 between each launch register and its input pin; a BUFx2, BUFx4 or BUFx12f driving the block's clock pin alone, as the last buffer of a top's clock tree would, with the harness registers on the clock port; and a BUFx2 both on the clock and at each input. It passed all 22 comparisons in 5 minutes 51 s with 12 sessions at a time.

@@ -77,6 +77,47 @@ xcheck-broken:
 	@grep -E '^xcheck:   edge' $(XCHECK_DIR)/broken.log | head -n 3
 	@echo "xcheck: the copy without a reset fails, as it must"
 
+# Four-state run of the routed netlist
+# The RTL's four-state run takes an unknown case selector into the default branch, which clears an unknown
+# state that gates would keep, so a register left without its reset can pass there. The same testbench
+# therefore also runs on the routed netlist, with cell models from Liberty, in functional mode.
+XCHECK_GATES_DIR ?= $(CHECK_DIR)/xcheck_gates
+
+# Gate-level X check: $(call xcheck_gates,NETLIST,FOLDER), with the exit status of the run
+define xcheck_gates
+mkdir -p $(2) && \
+python3 tests/scan_shift/cell_models.py --netlist $(1) --lib $(KIT_LIB_SLOW) --view $(CHECK_VIEWS) --out $(2)/cells.v && \
+echo "xcheck_gates: simulating $(1) from X, log in $(2)/run.log" && \
+{ status=0; $(RUN_SIM_CHECK) xcheck_tb $(2)/run.log $(SIM_NO_ASSERTIONS) tests/xcheck/xcheck_tb.sv $(2)/cells.v \
+  $(CHECK_VIEWS) $(1) +case=$(XCHECK_CASE) +period_ps=$(CLOCK_PERIOD_PS) +gates || status=$$?; \
+  grep -E '^xcheck: |FATAL|ERROR' $(2)/run.log | head -n 40 || true; \
+  [ $$status -eq 0 ] && grep -q '^xcheck: PASS$$' $(2)/run.log; }
+endef
+
+.PHONY: xcheck-gates xcheck-gates-broken
+xcheck-gates: $(KIT_LIB_SLOW)
+	@$(call xcheck_gates,$(SCAN_NETLIST),$(XCHECK_GATES_DIR))
+
+# Bad input: the netlist synthesized from a copy of the RTL whose search state register has no reset must
+# fail here, although the RTL's four-state run passes that copy
+XCHECK_GATES_BROKEN_FILE = rtl/dmvr_search.sv
+XCHECK_GATES_BROKEN_EDIT = s/^      state_q <= STATE_IDLE;$$/      state_q <= state_q;/
+XCHECK_GATES_BROKEN_DIR = $(XCHECK_GATES_DIR)/broken
+xcheck-gates-broken: $(KIT_LIB_SLOW)
+	@mkdir -p $(XCHECK_GATES_BROKEN_DIR)/rtl
+	@sed -E '$(XCHECK_GATES_BROKEN_EDIT)' $(XCHECK_GATES_BROKEN_FILE) \
+	  > $(XCHECK_GATES_BROKEN_DIR)/rtl/$(notdir $(XCHECK_GATES_BROKEN_FILE))
+	@test "$$(diff $(XCHECK_GATES_BROKEN_FILE) $(XCHECK_GATES_BROKEN_DIR)/rtl/$(notdir $(XCHECK_GATES_BROKEN_FILE)) | grep -c '^>')" = 1 \
+	  || { echo "xcheck_gates: FAIL: the reset of state_q was not found once in $(XCHECK_GATES_BROKEN_FILE)"; exit 1; }
+	@echo "xcheck_gates: reset of state_q removed in $(XCHECK_GATES_BROKEN_DIR)/rtl/$(notdir $(XCHECK_GATES_BROKEN_FILE))"
+	@$(MAKE) --no-print-directory $(XCHECK_GATES_BROKEN_DIR)/synth/$(DESIGN_TOP).v SYNTH_DIR=$(XCHECK_GATES_BROKEN_DIR)/synth \
+	  RTL_FILES="$(patsubst $(XCHECK_GATES_BROKEN_FILE),$(XCHECK_GATES_BROKEN_DIR)/rtl/$(notdir $(XCHECK_GATES_BROKEN_FILE)),$(RTL_FILES))"
+	@if ( $(call xcheck_gates,$(XCHECK_GATES_BROKEN_DIR)/synth/$(DESIGN_TOP).v,$(XCHECK_GATES_BROKEN_DIR)) ) \
+	  > $(XCHECK_GATES_BROKEN_DIR)/check.log; then \
+	  cat $(XCHECK_GATES_BROKEN_DIR)/check.log; echo "xcheck_gates: FAIL: the netlist without the reset passed"; exit 1; fi
+	@grep -E '^xcheck:   edge' $(XCHECK_GATES_BROKEN_DIR)/check.log | head -n 3
+	@echo "xcheck_gates: the netlist without the reset fails, as it must"
+
 # Bench at 16 lanes. It builds the bench's sources with the top replaced by a copy whose COLUMNS
 # default is BENCH_16_COLUMNS, and runs every bench run on it. Another count, such as 24, must fail
 # on the lane-count assertion.
@@ -110,7 +151,8 @@ check-views:
 
 # Equivalence of the routed netlist against the RTL, with functional mode held (scan_en at 0). The
 # netlist is written from the routed database, which must exist: the database and the synthesized
-# netlist are taken as they are (make -o), so that the check starts no synthesis or layout run.
+# netlist are taken as they are (make -o), so that the check starts no synthesis or layout run. The
+# written netlist is removed first, because make -o would otherwise keep one older than the database.
 EQUIV_FINAL_DIR ?= $(CHECK_DIR)/equiv_final
 EQUIV_BROKEN_DIR ?= $(CHECK_DIR)/equiv_broken
 equiv_built = $(MAKE) --no-print-directory -o $(1) -o $(SYNTH_NETLIST) $(2)/passed EQUIV_DIR=$(2) LAYOUT_LAST_DB=$(1)
@@ -118,7 +160,7 @@ equiv_built = $(MAKE) --no-print-directory -o $(1) -o $(SYNTH_NETLIST) $(2)/pass
 .PHONY: equiv-final
 equiv-final:
 	@test -f $(LAYOUT_DIR)/6_final.odb -a -f $(SYNTH_NETLIST) || { echo "equiv-final: $(LAYOUT_DIR)/6_final.odb or $(SYNTH_NETLIST) is missing"; exit 1; }
-	@rm -f $(EQUIV_FINAL_DIR)/passed
+	@rm -f $(EQUIV_FINAL_DIR)/passed $(EQUIV_FINAL_DIR)/layout.v
 	@$(call equiv_built,$(LAYOUT_DIR)/6_final.odb,$(EQUIV_FINAL_DIR))
 	@$(EQUIV_VERDICT) $(EQUIV_FINAL_DIR) --expect equal
 
@@ -379,6 +421,6 @@ model-timing-drivers:
 
 # All own checks
 .PHONY: checks
-checks: scan-shift scan-shift-broken xcheck xcheck-broken check-targets check-views layout-check mutant-proof bench-16 \
+checks: scan-shift scan-shift-broken xcheck xcheck-broken xcheck-gates xcheck-gates-broken check-targets check-views layout-check mutant-proof bench-16 \
   equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken model-timing model-timing-broken \
   model-timing-drivers

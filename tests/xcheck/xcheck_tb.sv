@@ -59,6 +59,7 @@ module xcheck_tb;
   int period_ps;
   real period_ns;
   string case_dir;
+  bit gates;
   int command_count;
   int reference_count;
   int neighbor_count;
@@ -94,6 +95,9 @@ module xcheck_tb;
     int drain;
     int edge_number;
     logic progress;
+
+    // In a netlist, scan_out is the last register of each chain, whose data need no reset in functional mode
+    gates = $test$plusargs("gates");
 
     // Read the case
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -150,7 +154,7 @@ module xcheck_tb;
         if ($isunknown(mv_valid)) begin
           unknown("mv_valid", edge_number, $sformatf("%b", mv_valid));
         end
-        if ($isunknown(scan_out)) begin
+        if (!gates && $isunknown(scan_out)) begin
           unknown("scan_out", edge_number, $sformatf("%b", scan_out));
         end
         if (mv_valid === 1'b1 && $isunknown(mv_data)) begin
