@@ -21,5 +21,8 @@ The RTL's four-state run misses missing resets
 Shift-mode model timing
     ``make model-timing`` holds the scan flops' SE pins at 1 in the netlist view for shift mode. That removes no path, because the scan flop's setup and hold checks on D carry no condition on SE, so each port's setup slack in shift mode is its functional slack plus 9,057 ps and its hold slack is the same. The shift-mode comparison thus adds only the period. ``doc/integration.rst`` and `model-4 <model-4.rst>`_ now say so, in place of reading it as a separate confirmation.
 
+A caller missed
+    The first ``make checks`` after `checks-1 <checks-1.rst>`_ failed at ``make check-targets``, which runs the clock check on its own figures and did not yet pass the new ``--sdc`` and ``--period`` options. Its self-test still reported the spoiled clock skew as caught, because the clock check failed on its arguments. ``tests/check_targets.py`` now passes both options, and its self-test counts a spoil as caught only after the reports as they are have passed.
+
 Found sound
     One slow netlist session of the model timing, repeated with every path end listed, gave 1,042 slacks equal to ``make model-timing``'s table, with no pin having more than one path end. The harness parasitics of all 523 port nets, in the main harness and in the eleven of ``make model-timing-drivers``, join every node to its net, sum to each net's total, and name the block pins of the netlist. A copy of the routed netlist with the SE pins of all 40 clock gates tied to 0 fails the scan shift run on 14 of 16 chains. ``tests/equiv/break_netlist.py`` changes exactly one line, and its copy is found not equivalent. ``tests/drc_windows.py`` reproduces sign-off's 83 of 414 windows; the 15-draw count could not be repeated, since the draws' folders are not in this build. ``tests/drc_tiles.py`` was read but not run.

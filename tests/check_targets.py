@@ -100,6 +100,10 @@ def self_test(report, floorplan, spec, clock_options, work):
         "a clock skew over the limit": (re.sub(r"(?m)^report: clock_skew_slow .*$", "report: clock_skew_slow 999.0",
                                                text), plan),
     }
+    # A spoil counts as caught only where the reports as they are pass, so that a failure is the spoil's
+    if judge(report, floorplan, spec, clock_options, work, quiet=True) > 0:
+        print("check_targets: self-test: the reports fail as they are, so no spoil can be judged")
+        return False
     caught = 0
     for label, (spoiled_report, spoiled_plan) in spoiled.items():
         report_copy = Path(work) / "spoiled_report.log"
@@ -121,11 +125,13 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the figure files")
     parser.add_argument("--max-skew", help="passed to the clock check")
     parser.add_argument("--max-insertion", help="passed to the clock check")
+    parser.add_argument("--sdc", required=True, help="the constraints, passed to the clock check")
+    parser.add_argument("--period", required=True, help="the flow's clock period in ps, passed to the clock check")
     parser.add_argument("--self-test", action="store_true", help="first require spoiled copies to fail")
     arguments = parser.parse_args()
 
     Path(arguments.work).mkdir(parents=True, exist_ok=True)
-    clock_options = []
+    clock_options = ["--sdc", arguments.sdc, "--period", arguments.period]
     for option, value in (("--max-skew", arguments.max_skew), ("--max-insertion", arguments.max_insertion)):
         if value is not None:
             clock_options += [option, value]

@@ -142,7 +142,7 @@ bench-16:
 check-targets:
 	python3 tests/check_targets.py --self-test --report $(LAYOUT_DIR)/6_report.log \
 	  --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --spec doc/specification.rst --work $(CHECK_DIR)/targets \
-	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS)
+	  --max-skew $(CLOCK_MAX_SKEW_PS) --max-insertion $(CLOCK_MAX_INSERTION_PS) --sdc $(DESIGN_SDC) --period $(CLOCK_PERIOD_PS)
 
 # Timing views of the signed layout, each from its own corner and without driving cells
 .PHONY: check-views
