@@ -216,6 +216,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `rebuild-4 <rebuild-4.rst>`_
+     - 1cdbb1d (32 lanes), empty build
+     - make signoff from an empty build: PASS, ECO 28 passed with frozen open, own checks passed with the four-state netlist run, eleven driver arrangements of the model timing and the strengthened checks; 21 of 21 results equal runs/manifest.sha256
+     - +81.3
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 

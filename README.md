@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and three rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine) and `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes). The digests of 21 results are in `runs/manifest.sha256`, and the builds of `rebuild-2` and `rebuild-3` equal them file for file (`make manifest-check`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The table of runs is in `runs/README.rst`.
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and three rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine) `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes) and `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes). The digests of 21 results are in `runs/manifest.sha256`, and the builds of `rebuild-2` to `rebuild-4` equal them file for file (`make manifest-check`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The table of runs is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Open, each listed in `signoff/pending` where it has a key:
 
 - The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. Tried again with the same command version, it stopped with the same message (`runs/eco-5.rst`), again in the whole ECO run of `rebuild-2`, and at commits 748abc5 and 21528ce. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`). With the signed layout's netlist as the start, sign-off judges the ports, netlist, logic and clock tree of the ECO's layout, and passes them with 0 changes (`make eco-frozen-netlist`, `signoff/dmvr_eco_netlist.toml`, run `eco-5`). For the pins, pin order, outline and placement, which need a layout as the start, `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench at 32 lanes: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template block without beats never read as such, in the logic of `u_template.full_q`). The 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 is an adder constant of the column step that the 16-lane unit never reads. The command could not prove any of these equivalent in its time, so they stay counted as survivors. The project's own proofs show that survivors 5, 108 and 21 change no output (`make mutant-proof`, part of `make checks` and of the test command, each with self-tests that must fail; `runs/mutants-1.rst`, `runs/mutants-3.rst`). Survivor 5 is proved at its unit's outputs, and survivors 108 and 21 at the block's outputs. Every proof starts from all registers at zero, with the clock gates and SRAMs cut at their pins. For survivor 108 the start from an arbitrary power-up state followed by a reset is now proved too, on both whole tops at 32 lanes (`make mutant-proof-top-reset`, `runs/mutants-4.rst`): the walk registers and stage data that part after such a reset are held to conditions under which no unit reads them, with SRAM pins compared where the macro reads them and clock gates opened by their own enables. Its two self-tests with real differences fail only in the induction step, not by a trace from the start; a third, whose base case alone must fail, shows that the start can be reached and that the tops are compared from the first cycle. The target takes 20 to 50 minutes, so it is not part of `make checks`; the whole target passed on commit 2b104c3 in 53 minutes, on commit 81a4317 in 21 minutes on the machine of `rebuild-2`, and with the third self-test on commit 112e467 in 23 minutes. The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
-- Repeatability across machines: the builds of `rebuild-2` and `rebuild-3` equal `runs/manifest.sha256` in all 21 results, but both ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
+- Repeatability across machines: the builds of `rebuild-2` to `rebuild-4` equal `runs/manifest.sha256` in all 21 results, but all ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`). The other 155 windows are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
 - The four-state reset runs show only that the control outputs and records of one case are known after reset. Of 56 copies of the RTL, each without one register's reset, the RTL run passes 29 (an unknown case selector takes the default branch) and the run of the netlist 25, all registers that the case reloads before any output depends on them; whether another sequence needs their resets is not shown (`runs/checks-2.rst`).
