@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and three rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine) `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes) and `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes). The digests of 21 results are in `runs/manifest.sha256`, and the builds of `rebuild-2` to `rebuild-4` equal them file for file (`make manifest-check`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The table of runs is in `runs/README.rst`.
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and four rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes) and `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes). The digests of 21 results are in `runs/manifest.sha256`, and the builds of `rebuild-2` to `rebuild-4` equal them file for file (`make manifest-check`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The table of runs is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
