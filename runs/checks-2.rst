@@ -16,7 +16,7 @@ The RTL's four-state run misses missing resets
         xcheck:   edge 12: ref_ready is x
         xcheck_gates: the netlist without the reset fails, as it must
 
-    The 29 copies that the RTL run passed were synthesized and run at gate level too. Four more fail there: ``done_pointer_q`` (command decoder), ``done_bank_q`` (loader), ``state_q`` (search controller) and ``load_valid_q`` (template path). 25 still pass: ``pending_valid_q``; the window's ``enable_q`` and ``write_q``; the cost engine's ``op_d_q``, ``op_m_q``, ``op_t1_q``, ``op_t2_q``, ``op_c_q``, ``cost_valid_q`` and ``cost_op_q``; the error-surface fit's ``phase_q``, ``done_q`` and ``fraction_q``; the search controller's ``op_a_q``, ``op_r_q``, ``op_s_q``, ``active_q``, ``rotate_q``, ``best_known_q``, ``cost_known_q``, ``issue_q``, ``issue_sum_q`` and ``column_q``; and the template path's ``enable_q`` and ``write_q``. A cell model of a Liberty function never gives a known output that some value of its unknown inputs would change, so a pass at gate level means that the control outputs and records of this case are the same for every power-up value of that register. For these 25, the reset is therefore not needed in this case, which starts one block after reset. Neither four-state run can show that it is needed in another sequence.
+    The 29 copies that the RTL run passed were synthesized and run at gate level too. Four more fail there: ``done_pointer_q`` (command decoder), ``done_bank_q`` (loader), ``state_q`` (search controller) and ``load_valid_q`` (template path). 25 still pass: ``pending_valid_q``; the window's ``enable_q`` and ``write_q``; the cost engine's ``op_d_q``, ``op_m_q``, ``op_t1_q``, ``op_t2_q``, ``op_c_q``, ``cost_valid_q`` and ``cost_op_q``; the error-surface fit's ``phase_q``, ``done_q`` and ``fraction_q``; the search controller's ``op_a_q``, ``op_r_q``, ``op_s_q``, ``active_q``, ``rotate_q``, ``best_known_q``, ``cost_known_q``, ``issue_q``, ``issue_sum_q`` and ``column_q``; and the template path's ``enable_q`` and ``write_q``. A cell model of a Liberty function never gives a known output that some value of its unknown inputs would change, so a pass at gate level means that the control outputs and records of this case are the same for every power-up value of that register. For these 25, the reset is therefore not needed in this case, which starts its transfers on the first edge after reset. ``make xcheck-gates`` now runs the netlist a second time with the streams idle for 32 edges after reset (``+idle=32``), so that a register that only holds its value while no transfer comes would be seen; the routed netlist passes that run too (2,313 edges, 3 records, 0 failures). On the 56 copies the idle runs gave the same counts, 29 passes at RTL and the same 25 at gate level. The command decoder's ``pending_valid_q``, for example, is read only with a second command word, which always follows the first word that sets it. Neither run can show that these resets are needed in another sequence.
 
 Shift-mode model timing
     ``make model-timing`` holds the scan flops' SE pins at 1 in the netlist view for shift mode. That removes no path, because the scan flop's setup and hold checks on D carry no condition on SE, so each port's setup slack in shift mode is its functional slack plus 9,057 ps and its hold slack is the same. The shift-mode comparison thus adds only the period. ``doc/integration.rst`` and `model-4 <model-4.rst>`_ now say so, in place of reading it as a separate confirmation.

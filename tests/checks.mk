@@ -80,23 +80,27 @@ xcheck-broken:
 # Four-state run of the routed netlist
 # The RTL's four-state run takes an unknown case selector into the default branch, which clears an unknown
 # state that gates would keep, so a register left without its reset can pass there. The same testbench
-# therefore also runs on the routed netlist, with cell models from Liberty, in functional mode.
+# therefore also runs on the routed netlist, with cell models from Liberty, in functional mode: once with
+# transfers from the first edge after reset, and once with the streams idle for a while first.
 XCHECK_GATES_DIR ?= $(CHECK_DIR)/xcheck_gates
 
-# Gate-level X check: $(call xcheck_gates,NETLIST,FOLDER), with the exit status of the run
+# Gate-level X check: $(call xcheck_gates,NETLIST,FOLDER,PLUSARGS), with the exit status of the run
 define xcheck_gates
 mkdir -p $(2) && \
 python3 tests/scan_shift/cell_models.py --netlist $(1) --lib $(KIT_LIB_SLOW) --view $(CHECK_VIEWS) --out $(2)/cells.v && \
 echo "xcheck_gates: simulating $(1) from X, log in $(2)/run.log" && \
 { status=0; $(RUN_SIM_CHECK) xcheck_tb $(2)/run.log $(SIM_NO_ASSERTIONS) tests/xcheck/xcheck_tb.sv $(2)/cells.v \
-  $(CHECK_VIEWS) $(1) +case=$(XCHECK_CASE) +period_ps=$(CLOCK_PERIOD_PS) +gates || status=$$?; \
+  $(CHECK_VIEWS) $(1) +case=$(XCHECK_CASE) +period_ps=$(CLOCK_PERIOD_PS) +gates $(3) || status=$$?; \
   grep -E '^xcheck: |FATAL|ERROR' $(2)/run.log | head -n 40 || true; \
   [ $$status -eq 0 ] && grep -q '^xcheck: PASS$$' $(2)/run.log; }
 endef
 
 .PHONY: xcheck-gates xcheck-gates-broken
+XCHECK_IDLE_CYCLES ?= 32
 xcheck-gates: $(KIT_LIB_SLOW)
 	@$(call xcheck_gates,$(SCAN_NETLIST),$(XCHECK_GATES_DIR))
+	@echo "xcheck_gates: again with the streams idle for $(XCHECK_IDLE_CYCLES) edges after reset"
+	@$(call xcheck_gates,$(SCAN_NETLIST),$(XCHECK_GATES_DIR)/idle,+idle=$(XCHECK_IDLE_CYCLES))
 
 # Bad input: the netlist synthesized from a copy of the RTL whose search state register has no reset must
 # fail here, although the RTL's four-state run passes that copy

@@ -60,6 +60,7 @@ module xcheck_tb;
   real period_ns;
   string case_dir;
   bit gates;
+  int idle_cycles;
   int command_count;
   int reference_count;
   int neighbor_count;
@@ -98,6 +99,12 @@ module xcheck_tb;
 
     // In a netlist, scan_out is the last register of each chain, whose data need no reset in functional mode
     gates = $test$plusargs("gates");
+
+    // The streams may start a number of edges after rst_n is released, so that registers that only hold
+    // their value while no transfer comes are seen without their reset
+    if (!$value$plusargs("idle=%d", idle_cycles)) begin
+      idle_cycles = 0;
+    end
 
     // Read the case
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -207,11 +214,11 @@ module xcheck_tb;
         rst_n = 1'b1;
         $display("xcheck: rst_n released after %0d edges", RESET_CYCLES);
       end
-      cmd_valid = rst_n && command_index < command_count;
+      cmd_valid = rst_n && edge_number >= RESET_CYCLES + idle_cycles && command_index < command_count;
       cmd_data = cmd_valid ? command_words[command_index] : '0;
-      ref_valid = rst_n && reference_index < reference_count;
+      ref_valid = rst_n && edge_number >= RESET_CYCLES + idle_cycles && reference_index < reference_count;
       ref_data = ref_valid ? reference_beats[reference_index] : '0;
-      nbr_valid = rst_n && neighbor_index < neighbor_count;
+      nbr_valid = rst_n && edge_number >= RESET_CYCLES + idle_cycles && neighbor_index < neighbor_count;
       nbr_data = nbr_valid ? neighbor_beats[neighbor_index] : '0;
     end
 

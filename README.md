@@ -42,7 +42,7 @@ Open, each listed in `signoff/pending` where it has a key:
 - Repeatability across machines: the builds of `rebuild-2` to `rebuild-4` equal `runs/manifest.sha256` in all 21 results, but all ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`). The other 155 windows are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
-- The four-state reset runs show only that the control outputs and records of one case are known after reset. Of 56 copies of the RTL, each without one register's reset, the RTL run passes 29 (an unknown case selector takes the default branch) and the run of the netlist 25, all registers that the case reloads before any output depends on them; whether another sequence needs their resets is not shown (`runs/checks-2.rst`).
+- The four-state reset runs show only that the control outputs and records of one case are known after reset. Of 56 copies of the RTL, each without one register's reset, the RTL run passes 29 (an unknown case selector takes the default branch) and the run of the netlist 25, also with the streams idle for 32 edges after reset, so their power-up values reach no output in that case; whether another sequence needs their resets is not shown (`runs/checks-2.rst`).
 - The hand-off timing models are held to the netlist view with the drivers named in `runs/model-4.rst`, one buffer standing for the top's clock tree. Crosstalk is not timed, since the timer grounds coupling capacitance, as sign-off's timing does, and the top's wires to the pins are not modelled. An earlier fault of the harness (its registers' own inputs left out of the port nets' parasitics) made the models look up to 5.69 ps optimistic in `runs/model-3.rst`, and the allowance was raised to 6 ps for it; `runs/model-4.rst` finds the fault, adds a check that stops on it, and sets the allowance back to 5 ps.
 
 ## Using it
