@@ -51,7 +51,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the bench at 16 lanes, the proofs of the surviving mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check (6 of 6 steps passed in 9 minutes from a clean clone of commit 4e0793c with an empty `HOME`, on the machine of `rebuild-2`; `make checks` passed on that machine's working build in 15 minutes at commit 6d3161f, and all of it again in `rebuild-4`, 6 of them in `make model-timing-drivers`) |
+| `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the bench at 16 lanes, the proofs of the surviving mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check (6 of 6 steps passed in 9 minutes from a clean clone of commit 4e0793c with an empty `HOME`, on the machine of `rebuild-2`; `make checks` passed on that machine's working build in 15 minutes at commit 6d3161f and again in `rebuild-4`, and the idle run that `make xcheck-gates` adds since 4e0793c passed on the working build, 6 of them in `make model-timing-drivers`) |
 | `make bench` | Every testbench run on the RTL |
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
