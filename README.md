@@ -37,7 +37,7 @@ Closed: the specification and interface (`doc/`), the reference model and cases 
 
 Open, each listed in `signoff/pending` where it has a key:
 
-- The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. Tried again with the same command version, it stopped with the same message (`runs/eco-5.rst`), again in the whole ECO run of `rebuild-2`, and at commits 748abc5 and 21528ce. This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`). With the signed layout's netlist as the start, sign-off judges the ports, netlist, logic and clock tree of the ECO's layout, and passes them with 0 changes (`make eco-frozen-netlist`, `signoff/dmvr_eco_netlist.toml`, run `eco-5`). For the pins, pin order, outline and placement, which need a layout as the start, `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
+- The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. Tried again with the same command version, it stopped with the same message (`runs/eco-5.rst`), again in the whole ECO run of `rebuild-2`, and at commits 748abc5, 21528ce and 80b7380 (the last time also with the signed database as the start, which stopped on the schema revision again). This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`). With the signed layout's netlist as the start, sign-off judges the ports, netlist, logic and clock tree of the ECO's layout, and passes them with 0 changes (`make eco-frozen-netlist`, `signoff/dmvr_eco_netlist.toml`, run `eco-5`). For the pins, pin order, outline and placement, which need a layout as the start, `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench at 32 lanes: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template block without beats never read as such, in the logic of `u_template.full_q`). The 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 is an adder constant of the column step that the 16-lane unit never reads. The command could not prove any of these equivalent in its time, so they stay counted as survivors. The project's own proofs show that survivors 5, 108 and 21 change no output (`make mutant-proof`, part of `make checks` and of the test command, each with self-tests that must fail; `runs/mutants-1.rst`, `runs/mutants-3.rst`). Survivor 5 is proved at its unit's outputs, and survivors 108 and 21 at the block's outputs. Every proof starts from all registers at zero, with the clock gates and SRAMs cut at their pins. For survivor 108 the start from an arbitrary power-up state followed by a reset is now proved too, on both whole tops at 32 lanes (`make mutant-proof-top-reset`, `runs/mutants-4.rst`): the walk registers and stage data that part after such a reset are held to conditions under which no unit reads them, with SRAM pins compared where the macro reads them and clock gates opened by their own enables. Its two self-tests with real differences fail only in the induction step, not by a trace from the start; a third, whose base case alone must fail, shows that the start can be reached and that the tops are compared from the first cycle. The target takes 20 to 50 minutes, so it is not part of `make checks`; the whole target passed on commit 2b104c3 in 53 minutes, on commit 81a4317 in 21 minutes on the machine of `rebuild-2`, and with the third self-test on commit 112e467 in 23 minutes. The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
 - Repeatability across machines: the builds of `rebuild-2` to `rebuild-4` equal `runs/manifest.sha256` in all 21 results, but all ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
