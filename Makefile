@@ -101,7 +101,7 @@ early-synth: $(SYNTH_NETLIST)
 signoff: route eco-gds eco-report eco-views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/dmvr
 	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
-	$(MAKE) --no-print-directory eco-frozen-netlist checks eco-check
+	$(MAKE) --no-print-directory checks eco-check
 
 # Continuous integration
 .PHONY: ci

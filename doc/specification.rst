@@ -278,3 +278,5 @@ Late kit release
 ----------------
 
 The frozen design uses the installed kit without anticipating the release, and keeps about 25 ps of setup slack at the slow corner for the 10% capacitance increase on M2 to M7. The flow reads the kit through one set of variables, so that the ECO can point it at the late kit's copies.
+
+The ECO on the late kit replaces any banned cell, repairs setup and hold at the late kit's extraction, and repairs hold once more with the coupling capacitance bounded: times 2 for late timing and times 0 for early timing, so that each hold check sees its data path and launch clock with no coupling and its capture clock with twice the coupling, whatever the neighbours' timing. Ends under 3 ps in that bound are padded with buffers. It resizes and adds cells only, placed around the locked cells of the signed layout, and leaves pins, outline, macros and clock tree as they are. The layout that is handed off is the ECO's.

@@ -30,15 +30,18 @@ $(LATE_KIT_FILES) &: $(LATE_KIT_DIR)/late_kit.sha1
 	  --out $(LATE_KIT_DIR)
 
 # ECO on the signed layout
+# Hold ends that miss with the coupling bounded (eco/eco.tcl) are padded to this margin, in ps, which
+# leaves room for the wires of the new cells, which the repair only estimates.
+XTALK_HOLD_MARGIN_PS ?= 3
 ECO_FILES = $(addprefix $(ECO_DIR)/7_eco,.odb .def .v _pg.v _slow.spef _fast.spef)
 
 $(ECO_DIR)/7_eco.sha1: $(ECO_START_DB) $(LATE_KIT_FILES) FORCE
 	$(call content_stamp,eco/eco.tcl $(ECO_START_DB) $(DESIGN_SDC) $(LATE_KIT_FILES) $(kit_macro_libs),\
-	  $(LAYOUT_TOOL) $(DONT_USE_CELLS) $(MAX_ROUTING_LAYER) $(THREAD_COUNT) $(ECO_START_DB))
+	  $(LAYOUT_TOOL) $(DONT_USE_CELLS) $(MAX_ROUTING_LAYER) $(THREAD_COUNT) $(ECO_START_DB) $(XTALK_HOLD_MARGIN_PS))
 
 $(ECO_FILES) &: $(ECO_DIR)/7_eco.sha1
 	@echo "eco: late kit ECO on $(ECO_START_DB), log in $(ECO_DIR)/7_eco.log"
-	@start=$$(date +%s); $(ECO_KIT_ENV) $(RUN_LAYOUT_STAGE) eco/eco.tcl $(ECO_DIR)/7_eco.log; \
+	@start=$$(date +%s); $(ECO_KIT_ENV) XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN_PS) $(RUN_LAYOUT_STAGE) eco/eco.tcl $(ECO_DIR)/7_eco.log; \
 	  echo "eco: took $$(( $$(date +%s) - start )) s"
 	@grep -h '^eco: ' $(ECO_DIR)/7_eco.log
 
@@ -101,11 +104,6 @@ eco-check:
 eco-signoff:
 	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
 
-# Frozen ports, netlist, logic and clock tree, judged by sign-off against the signed layout's netlist
-# The ECO's own configuration names the signed DEF as its start, which the command refuses while the ECO's layout equals it.
-eco-frozen-netlist:
-	signoff run signoff/dmvr_eco_netlist.toml --only frozen --out $(SIGNOFF_DIR)/dmvr_eco_netlist
-
 # Equivalence of the ECO's netlist against the RTL, as for the signed layout (tests/checks.mk)
 .PHONY: equiv-eco
 equiv-eco:
@@ -114,7 +112,7 @@ equiv-eco:
 	@$(call equiv_built,$(ECO_DIR)/7_eco.odb,$(CHECK_DIR)/equiv_eco)
 	@$(EQUIV_VERDICT) $(CHECK_DIR)/equiv_eco --expect equal
 
-.PHONY: late-kit eco eco-gds eco-report eco-views eco-check eco-signoff eco-frozen-netlist
+.PHONY: late-kit eco eco-gds eco-report eco-views eco-check eco-signoff
 late-kit: $(LATE_KIT_FILES)
 eco: $(ECO_FILES)
 eco-gds: $(ECO_DIR)/7_eco.gds

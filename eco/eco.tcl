@@ -128,6 +128,23 @@ repair_design
 repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 8 -hold_missed_only -max_buffer_percent 40 -skip_cell_moves -skip_placing_again
 
+# Hold repair against crosstalk
+# The timer grounds each coupling capacitance at its value. A neighbour that switches with a net can take
+# its coupling away, and one that switches against it can double it, so the extraction is read again
+# with the coupling times 0 for early timing (the data path and launch clock of a hold check) and times
+# 2 for late timing (its capture clock). The hold ends that miss under this bound, whatever the
+# neighbours' timing, are padded to XTALK_HOLD_MARGIN, which leaves room for the new cells' own wires.
+proc read_bound {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner -max -coupling_reduction_factor 2 $spef
+    read_spef -corner $corner -min -coupling_reduction_factor 0 $spef
+  }
+}
+read_bound $eco/7_eco_start.spef
+append figures [report_slack bound_before]
+repair_timing -hold -hold_margin $::env(XTALK_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 40 \
+  -skip_cell_moves -skip_placing_again
+
 # Place the new and resized cells around the locked rest
 set held {}
 foreach inst [$block getInsts] {
@@ -223,6 +240,10 @@ report_checks -scene slow -path_delay max -group_path_count 5 -format full_clock
 report_checks -scene fast -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} > $reports/7_eco_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
+read_bound $eco/7_eco_slow.spef
+append figures [report_slack bound_after]
+report_checks -scene fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/7_eco_bound_hold_fast.rpt
 
 # Report the changes
 set counts "banned_before [llength $banned]\n"

@@ -29,15 +29,15 @@ dmvr16,timed_endpoints,43878
 dmvr16,wire_length_um,411293
 dmvr_eco,bench_block_cycles,2530
 dmvr_eco,bench_late_block_cycles,2530
-dmvr_eco,cell_area_um2,8714.77
+dmvr_eco,cell_area_um2,8738
 dmvr_eco,core_area_um2,38157.5
 dmvr_eco,die_area_um2,39874.5
 dmvr_eco,excepted_endpoints,0
 dmvr_eco,exceptions,2
 dmvr_eco,hold_slack_ns,0.0121
 dmvr_eco,period_ns,0.943
-dmvr_eco,power_mw,66.4767
+dmvr_eco,power_mw,66.4832
 dmvr_eco,setup_slack_ns,0.07839
 dmvr_eco,synth_cells,46295
 dmvr_eco,timed_endpoints,46836
-dmvr_eco,wire_length_um,482821
+dmvr_eco,wire_length_um,484771

@@ -425,6 +425,47 @@ model-timing-drivers:
 
 # All own checks
 .PHONY: checks
+# Timing with the coupling capacitance bounded (tests/crosstalk/bound.tcl): the hand-off layout, the
+# ECO's, at the late kit, in both modes, with the coupling times 2 for late and 0 for early timing, and
+# once nominally, which must give the flow's own report. XTALK_TARGET=signed times the signed layout at
+# the kit instead. The self-test times the coupling 40 times for late timing, which must fail.
+XTALK_TARGET ?= eco
+XTALK_DIR = $(CHECK_DIR)/crosstalk_$(XTALK_TARGET)
+XTALK_LAYOUT_DIR = $(if $(filter signed,$(XTALK_TARGET)),$(LAYOUT_DIR),$(ECO_FINAL_DIR))
+XTALK_LIBS = $(if $(filter signed,$(XTALK_TARGET)),KIT_LIB_SLOW="$(KIT_LIB_SLOW)" KIT_LIB_FAST="$(KIT_LIB_FAST)",\
+  KIT_LIB_SLOW="$(LATE_LIB_SLOW)" KIT_LIB_FAST="$(LATE_LIB_FAST)")
+# $(call xtalk_session,NAME,MODE,LATE,EARLY)
+define xtalk_session
+@$(XTALK_LIBS) LAYOUT_DIR=$(XTALK_LAYOUT_DIR) DESIGN_SDC=$(DESIGN_SDC) THREAD_COUNT=$(THREAD_COUNT) \
+  XTALK_MODE=$(2) LATE_FACTOR=$(3) EARLY_FACTOR=$(4) XTALK_FIGURES=$(XTALK_DIR)/$(1).txt XTALK_REPORTS=$(XTALK_DIR)/$(1) \
+  $(RUN_LAYOUT_STAGE) tests/crosstalk/bound.tcl $(XTALK_DIR)/$(1).log
+endef
+
+.PHONY: crosstalk-bound crosstalk-bound-broken
+crosstalk-bound:
+	@test -f $(XTALK_LAYOUT_DIR)/6_final.odb -a -f $(XTALK_LAYOUT_DIR)/reports/6_final.rpt || \
+	  { echo "crosstalk: the layout or its final report is missing in $(XTALK_LAYOUT_DIR)"; exit 1; }
+	@rm -rf $(XTALK_DIR) && mkdir -p $(XTALK_DIR)
+	$(call xtalk_session,nominal,func,1,1)
+	$(call xtalk_session,bound_func,func,2,0)
+	$(call xtalk_session,bound_shift,shift,2,0)
+	python3 tests/crosstalk/check_bound.py --report $(XTALK_LAYOUT_DIR)/reports/6_final.rpt \
+	  --nominal $(XTALK_DIR)/nominal.txt --bound $(XTALK_DIR)/bound_func.txt $(XTALK_DIR)/bound_shift.txt
+
+# Bad input: the coupling of late timing taken 40 times must fail
+crosstalk-bound-broken:
+	@test -f $(XTALK_LAYOUT_DIR)/6_final.odb -a -f $(XTALK_LAYOUT_DIR)/reports/6_final.rpt || \
+	  { echo "crosstalk: the layout or its final report is missing in $(XTALK_LAYOUT_DIR)"; exit 1; }
+	@rm -rf $(XTALK_DIR)/broken* && mkdir -p $(XTALK_DIR)
+	$(call xtalk_session,broken_nominal,func,1,1)
+	$(call xtalk_session,broken,func,40,0)
+	@if python3 tests/crosstalk/check_bound.py --report $(XTALK_LAYOUT_DIR)/reports/6_final.rpt \
+	    --nominal $(XTALK_DIR)/broken_nominal.txt --bound $(XTALK_DIR)/broken.txt > $(XTALK_DIR)/broken_check.log; then \
+	  cat $(XTALK_DIR)/broken_check.log; echo "crosstalk: FAIL: the coupling taken 40 times passed"; exit 1; fi
+	@cat $(XTALK_DIR)/broken_check.log
+	@grep -qE '^check_bound: .*setup_slack_slow -[0-9.]+ ps with the coupling bounded' $(XTALK_DIR)/broken_check.log
+	@echo "crosstalk: the coupling taken 40 times fails, as it must"
+
 checks: scan-shift scan-shift-broken xcheck xcheck-broken xcheck-gates xcheck-gates-broken check-targets check-views layout-check mutant-proof bench-16 \
   equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken model-timing model-timing-broken \
-  model-timing-drivers
+  model-timing-drivers crosstalk-bound crosstalk-bound-broken
