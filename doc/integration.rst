@@ -67,7 +67,9 @@ The block is timed at 943 ps in functional mode and at 10 ns in scan shift mode,
      - 470 ps, as the command port
      - 470 ps
 
-Inside the block the worst setup slack is +81.3 ps at SS and the worst hold slack +12.1 ps at FF (run ``signoff-2``), and +78.4 ps and +12.1 ps at the late kit (run ``eco-2``). Hold inside the block depends on the clock that your level brings to the pin, so time hold flat with the block's netlist and parasitics at least once.
+Inside the block the worst setup slack is +81.3 ps at SS and the worst hold slack +12.1 ps at FF (run ``signoff-2``), and +78.4 ps and +12.1 ps at the late kit on the layout that is handed off (run ``eco-6``). Hold inside the block depends on the clock that your level brings to the pin, so time hold flat with the block's netlist and parasitics at least once.
+
+Sign-off's timing, like the flow's, grounds every coupling capacitance at its value. ``make crosstalk-bound`` times the handed-off layout once more with the coupling taken twice for late timing and not at all for early timing, so that every net sees its worst neighbours at once: setup +42.4 ps at SS and hold +3.2 ps at SS and +1.4 ps at FF, in both modes, with no end below zero (run ``eco-6``). The late kit ECO added 300 hold buffers for this bound; without them the block missed it by 7.5 ps at FF. The bound covers neighbours whose transitions are no faster than the net's own, and only the block's own wires: your wires over the block and to its pins are not in it.
 
 Every input is registered at the edge and every output, ready outputs included, comes straight from a register. Each port is driven by a BUFx2 and loaded with 5 fF in the block's timing, so drive each input at least as strongly.
 
@@ -75,7 +77,7 @@ The clock enters at ``clk`` in the middle of the west edge. The block's register
 
 The timing models carry the block's delays without on-chip variation. Apply the same 5% derate to the model's arcs as to your own cells (``set_timing_derate`` on every cell, the model included), because the models' clock-to-output arcs would otherwise be about 5% too fast. Timed without the derate on the model, the outputs showed up to 25 ps more setup slack and up to 24 ps more hold slack than the netlist view at SS (runs ``model-3`` and ``model-4``).
 
-``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin, and each corner and mode is timed in a session of its own. The netlist view carries the block's full network of every port net, the clock's included. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold, so keep 5 ps of hold margin at the block's inputs when you time your level with the models. In run ``model-4``, with a DFFHQNx1 driving each input, the models showed at most 0.39 ps more slack than the netlist view at any port, corner and mode, and where they differed more they were pessimistic (up to 4.87 ps of hold at ``cmd_data[52]``, SS). ``make model-timing-drivers`` repeats the comparison at SS and FF with other drivers: DFFHQNx2 and DFFHQNx3 registers; a BUFx2, BUFx4, INVx1, INVxp67 or HB1xp67 at each input; and a BUFx2, BUFx4 or BUFx12f driving the clock pin alone, as the last buffer of your clock tree would. None showed more than 0.62 ps of optimism (run ``model-4``). The same models serve your scan shift mode. There the timer still times every register's data input, because the cells' setup and hold checks carry no condition on the scan enable, so shift mode times the same port paths as functional mode at 10 ns, and every port showed the same differences (runs ``model-2`` and ``model-4``). Crosstalk is not timed, and your clock tree beyond its last buffer and your wires to the pins are not modelled.
+``make model-timing`` times the models against the block's netlist and parasitics. A harness puts one register beyond every port, clocked at the clock pin, and each corner and mode is timed in a session of its own. The netlist view carries the block's full network of every port net, the clock's included. The model may show at most 5 ps more slack than the netlist view at any port, in setup or in hold, so keep 5 ps of hold margin at the block's inputs when you time your level with the models. In run ``eco-6``, on the views written after the ECO's hold repair, with a DFFHQNx1 driving each input, the models showed at most 0.40 ps more slack than the netlist view at any port, corner and mode (0.39 ps on the earlier views, run ``model-4``), and where they differed more they were pessimistic (up to 4.88 ps of hold at ``cmd_data[52]``, SS). ``make model-timing-drivers`` repeats the comparison at SS and FF with other drivers: DFFHQNx2 and DFFHQNx3 registers; a BUFx2, BUFx4, INVx1, INVxp67 or HB1xp67 at each input; and a BUFx2, BUFx4 or BUFx12f driving the clock pin alone, as the last buffer of your clock tree would. None showed more than 0.62 ps of optimism (runs ``model-4`` and ``eco-6``, the latter on the views written after the ECO's hold repair). The same models serve your scan shift mode. There the timer still times every register's data input, because the cells' setup and hold checks carry no condition on the scan enable, so shift mode times the same port paths as functional mode at 10 ns, and every port showed the same differences (runs ``model-2`` and ``model-4``). The comparison grounds coupling capacitance, as sign-off does, and your clock tree beyond its last buffer and your wires to the pins are not modelled.
 
 When you time your level flat instead, note that parasitics read for the block under its instance name (``read_spef -path``) are not used for the nets that cross its ports, because the timer looks them up on your net. Write the block's network of each such net into your own net's parasitics, as ``make model-timing`` does (``tests/model_timing/port_spef.py``), or extract those nets whole at your level. Without them the block's registers are clocked early by the delay of the clock's port net (about 2 ps at SS). Every pin of your own on such a net must be a node of that network too, since the timer gives a pin outside a net's parasitics no load; the harness's first version left its registers' own inputs out, which made the models look up to 5.69 ps optimistic (runs ``model-3`` and ``model-4``).
 

@@ -226,6 +226,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715
      - 12,810
+   * - `eco-6 <eco-6.rst>`_
+     - bd0d6bf, late kit
+     - ECO with hold repair against the crosstalk bound, sign-off recorded: PASS, 29 passed, frozen included
+     - +78.4
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,738
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 

@@ -35,3 +35,5 @@ The ECO's own configuration keeps the signed DEF as its start with six kinds (pi
 Tried once more at commit 9d53c13 (signoff 1.6d, the same build; ``signoff run signoff/dmvr_eco.toml --only frozen`` into its own folder), the check stopped in 13 s with the same message, ``error run: frozen.start is the final layout itself``. The ECO's DEF is still byte for byte the signed one, so the row stays as it is. Tried again at commit 748abc5 on the build of `rebuild-2 <rebuild-2.rst>`_ (signoff 1.6d), it stopped in 11 s with the same message, and once more at commit 21528ce on the working build (signoff 1.6d), in 8 s with the same message; the ECO's DEF still equals the signed one byte for byte.
 
 Tried again at commit 80b7380 on the working build (signoff 1.6d), both ways: with the signed DEF as the start, the check stopped in 7 s with ``error run: frozen.start is the final layout itself`` (the ECO's DEF still equals the signed one byte for byte); with a copy of the configuration, kept under ``build/`` and not committed, that names the signed database ``build/layout/6_final.odb`` as the start, it stopped in 27 s with ``openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129``. The row stays as it is.
+
+Closed in `eco-6 <eco-6.rst>`_: the ECO now repairs hold against a bound on crosstalk and changes the layout (300 buffers added, 2 cells resized), so its sign-off compares two different layouts, and its ``frozen`` check passed with 0 changes in all six kinds. The row is taken out of ``signoff/pending``, and the netlist configuration of this record and its make target are removed, since the ECO's netlist now differs from the signed one by design.

@@ -80,3 +80,13 @@ Sign-off of the ECO
      - SIGNOFF PASS
 
 The signed layout of `signoff-2 <signoff-2.rst>`_ is not changed by this record, and it still misses the bound at the kit by 7.5 ps of hold; the layout that is handed off is the ECO's. The hand-off views were written again from the ECO's database (``make handoff``).
+
+The own checks on this layout
+    ``make checks`` then passed on the same working build, with ``runs/manifest.sha256`` written from it (commit f28772d, 16 minutes). Its model timing compares the new hand-off views with the netlist of the ECO's layout and the full parasitics of every port net, each corner and mode in a session of its own. With a DFFHQNx1 at every port, the models showed at most 0.40 ps more slack than the netlist view (``ref_data[144]``, hold at SS), against 0.39 ps on the views of `model-4 <model-4.rst>`_, and where they differed more they were pessimistic (up to 4.88 ps of hold at ``cmd_data[52]``, SS). With the eleven other driver arrangements of ``make model-timing-drivers`` none showed more than 0.62 ps (``scan_in[8]``, hold at SS, with DFFHQNx3 registers), as before. Every self-test failed as it must, among them the model timed at SS without the 5% derate on its own arcs (114 output pins above the allowance of 5 ps) and the coupling taken 40 times in ``make crosstalk-bound-broken``.
+
+::
+
+    model_timing: slow func: inputs hold: model minus netlist -4.88 (cmd_data[52]) to +0.40 ps (ref_data[144]), 401 pins, within the allowance
+    model_timing: x3 slow: inputs hold: model minus netlist -4.94 (ref_valid) to +0.62 ps (scan_in[8]), 401 pins, within the allowance
+    check_bound: PASS
+    crosstalk: the coupling taken 40 times fails, as it must

@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and four rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes) and `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes). The digests of 21 results are in `runs/manifest.sha256`, and the builds of `rebuild-2` to `rebuild-4` equal them file for file (`make manifest-check`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **not signed off**: its recorded run `eco-4` on commit f9c2bae passed 28 checks and ended SIGNOFF OPEN, with only its `frozen` check open because the ECO left the layout unchanged (see Open items). The table of runs is in `runs/README.rst`.
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and four rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes) and `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes). The digests of 21 results are in `runs/manifest.sha256`, written again from the build of commit bd0d6bf for the ECO's five results and four hand-off views; the builds of `rebuild-2` to `rebuild-4` equal the twelve results of the signed layout in it, which did not change, and matched the whole earlier manifest file for file (`make manifest-check`). The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **signed off** too: its recorded run `eco-6` on the changes of commit bd0d6bf ended in SIGNOFF PASS, its `frozen` check included, and `make checks` and `make eco-check` passed on that build. Besides the late kit, that ECO pads the hold paths that would miss with the coupling capacitance bounded (twice its value for late timing, none for early timing), which the signed layout misses by 7.5 ps at FF; it adds 300 buffers and resizes 2 cells, and moves none. The table of runs is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,27 +23,28 @@ The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended 
 | DRC (no class beyond a stock block's) | none | passed (83 of 414 windows); 15 draws passed, covering 259 of the 414 windows; the kit's deck on all 414 windows, by the project's own check: clean | signoff-2, drc-2, drc-3 |
 | LVS | clean | passed | signoff-2 |
 | Routed netlist equal to the RTL (functional mode) | proved | proved in full by the project's own check; sign-off's `rtl` check leaves 1,006 of 34,184 points to random cycles | equiv-1, `make checks` |
-| Late kit: banned instances | 0 | 0 before and after | eco-2, `make eco-check` |
-| Late kit: setup and hold at +10% capacitance | >= 0 | +78.4 ps and +12.1 ps | eco-2 |
-| Late kit: static IR drop | <= 3% | 2.03% (estimate: typical-only macro power) | eco-2 |
-| Late kit: outline, pins, macro placement | unchanged | unchanged (the ECO's DEF equals the signed one) | eco-2, `make eco-check` |
-| Late kit: instances changed, added, removed | counted | 0, 0, 0 | eco-2 |
+| Late kit: banned instances | 0 | 0 before and after | eco-6, `make eco-check` |
+| Late kit: setup and hold at +10% capacitance | >= 0 | +78.4 ps and +12.1 ps | eco-6 |
+| Late kit: static IR drop | <= 3% | 2.03% (estimate: typical-only macro power) | eco-6 |
+| Late kit: pins, pin order, outline, logic, placement, clock tree | unchanged | 0 changes in each (sign-off's `frozen` check) | eco-6, `make eco-check` |
+| Late kit: instances resized, added, removed, moved | counted | 2, 300, 0, 0 | eco-6 |
+| Late kit: setup and hold with the coupling bounded (x2 late, x0 early; the project's own target) | >= 0 | +42.4 ps at SS and +1.4 ps at FF (the signed layout: -7.5 ps at FF) | eco-6, `make crosstalk-bound` |
 
 Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus the specification's figures, signoff-2).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO's timing and banned-cell results, the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist with the full parasitics of every port net at all three corners in both modes (`make model-timing`, optimistic by at most 0.39 ps against the 5 ps of hold margin that `doc/integration.rst` asks the top to keep, and by at most 0.62 ps with eleven other arrangements of registers, input drivers and a clock buffer in `make model-timing-drivers`, `runs/model-4.rst`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
+Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO and its whole sign-off (`runs/eco-6.rst`), with hold repaired against a bound on crosstalk (`make crosstalk-bound`: the coupling capacitance taken twice for late timing and not at all for early timing, setup +42.4 ps and hold +1.4 ps, with a self-test that must fail), the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist with the full parasitics of every port net at all three corners in both modes (`make model-timing`, optimistic by at most 0.40 ps against the 5 ps of hold margin that `doc/integration.rst` asks the top to keep, and by at most 0.62 ps with eleven other arrangements of registers, input drivers and a clock buffer in `make model-timing-drivers`, runs `model-4` and `eco-6`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
 Open, each listed in `signoff/pending` where it has a key:
 
-- The ECO's sign-off stops at its `frozen` check with "frozen.start is the final layout itself", because the ECO changed no cell and wrote the signed layout back byte for byte; naming the signed database as the start instead stops the command's layout tool on a newer database schema. Tried again with the same command version, it stopped with the same message (`runs/eco-5.rst`), again in the whole ECO run of `rebuild-2`, and at commits 748abc5, 21528ce and 80b7380 (the last time also with the signed database as the start, which stopped on the schema revision again). This is listed as a fault of the command (`signoff/pending`, `dmvr_eco:frozen`). With the signed layout's netlist as the start, sign-off judges the ports, netlist, logic and clock tree of the ECO's layout, and passes them with 0 changes (`make eco-frozen-netlist`, `signoff/dmvr_eco_netlist.toml`, run `eco-5`). For the pins, pin order, outline and placement, which need a layout as the start, `make eco-check` stands in: outline, pins and macros held to the signed layout with every changed cell counted (`eco/check_frozen.py`), banned cells before and after (`eco/check_banned.py`), each with a self-test seen to fail on spoiled input, and the clock tree against the specification (`runs/eco-2.rst`).
 - Two mutants survive the testbench at 32 lanes: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template block without beats never read as such, in the logic of `u_template.full_q`). The 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 is an adder constant of the column step that the 16-lane unit never reads. The command could not prove any of these equivalent in its time, so they stay counted as survivors. The project's own proofs show that survivors 5, 108 and 21 change no output (`make mutant-proof`, part of `make checks` and of the test command, each with self-tests that must fail; `runs/mutants-1.rst`, `runs/mutants-3.rst`). Survivor 5 is proved at its unit's outputs, and survivors 108 and 21 at the block's outputs. Every proof starts from all registers at zero, with the clock gates and SRAMs cut at their pins. For survivor 108 the start from an arbitrary power-up state followed by a reset is now proved too, on both whole tops at 32 lanes (`make mutant-proof-top-reset`, `runs/mutants-4.rst`): the walk registers and stage data that part after such a reset are held to conditions under which no unit reads them, with SRAM pins compared where the macro reads them and clock gates opened by their own enables. Its two self-tests with real differences fail only in the induction step, not by a trace from the start; a third, whose base case alone must fail, shows that the start can be reached and that the tops are compared from the first cycle. The target takes 20 to 50 minutes, so it is not part of `make checks`; the whole target passed on commit 2b104c3 in 53 minutes, on commit 81a4317 in 21 minutes on the machine of `rebuild-2`, and with the third self-test on commit 112e467 in 23 minutes. The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
 - Repeatability across machines: the builds of `rebuild-2` to `rebuild-4` equal `runs/manifest.sha256` in all 21 results, but all ran on one machine (named in `rebuild-2`), and no build on another machine has been compared with it yet. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it (`runs/eco-2.rst`, `runs/rebuild-1.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
 - Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`). The other 155 windows are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
 - The four-state reset runs show only that the control outputs and records of one case are known after reset. Of 56 copies of the RTL, each without one register's reset, the RTL run passes 29 (an unknown case selector takes the default branch) and the run of the netlist 25, also with the streams idle for 32 edges after reset, so their power-up values reach no output in that case; whether another sequence needs their resets is not shown (`runs/checks-2.rst`).
-- The hand-off timing models are held to the netlist view with the drivers named in `runs/model-4.rst`, one buffer standing for the top's clock tree. Crosstalk is not timed, since the timer grounds coupling capacitance, as sign-off's timing does, and the top's wires to the pins are not modelled. An earlier fault of the harness (its registers' own inputs left out of the port nets' parasitics) made the models look up to 5.69 ps optimistic in `runs/model-3.rst`, and the allowance was raised to 6 ps for it; `runs/model-4.rst` finds the fault, adds a check that stops on it, and sets the allowance back to 5 ps.
+- Crosstalk: sign-off's timing, like the flow's, grounds coupling capacitance, so the project's own bound (`make crosstalk-bound`, `runs/eco-6.rst`) stands in, and it is not sign-off's verdict. It takes a Miller factor of 2 on every net at once, which bounds neighbours whose transitions are no faster than the net's own; a faster neighbour can exceed it, and timing windows are not used, so in the other direction the bound is coarse. It covers the block's own wires only, not the top's wires over the block or to its pins. The signed layout of `signoff-2`, which is not the one handed off, misses the bound by 7.5 ps of hold at FF (190 ends) and by 5.8 ps at SS; the ECO's layout meets it.
+- The hand-off timing models are held to the netlist view with the drivers named in `runs/model-4.rst`, one buffer standing for the top's clock tree; that comparison grounds coupling capacitance, as sign-off's timing does, and the top's wires to the pins are not modelled. An earlier fault of the harness (its registers' own inputs left out of the port nets' parasitics) made the models look up to 5.69 ps optimistic in `runs/model-3.rst`, and the allowance was raised to 6 ps for it; `runs/model-4.rst` finds the fault, adds a check that stops on it, and sets the allowance back to 5 ps.
 
 ## Using it
 
@@ -56,17 +57,17 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
 | `make synth`, `make layout`, `make route` | Synthesis, floorplan to detailed placement, clock tree to GDS |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset runs of the RTL and of the routed netlist, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, the timing models against the netlist view with several drivers, and the self-tests of `make drc-tiles` and `make manifest-check` |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset runs of the RTL and of the routed netlist, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, the timing models against the netlist view with several drivers, the crosstalk bound on the ECO's layout, and the self-tests of `make drc-tiles` and `make manifest-check` |
 | `make manifest`, `make manifest-check` | The SHA-256 of 21 results of `make signoff` written into `runs/manifest.sha256`, and a build compared with it file by file, with its self-test `make manifest-check-broken`, which `make checks` runs |
 | `make drc-draws`, `make drc-windows` | Sign-off's drc check alone on the seeds of `DRC_SEEDS`, and the count of die windows that those draws and the whole run covered, with its self-test `make drc-windows-broken` |
 | `make drc-tiles` | The kit's DRC deck on every window of the die, one clip each, with the latch-up condition on the whole die (about 40 minutes on 12 cores, after `make signoff`), with its self-test `make drc-tiles-broken`, which `make checks` runs |
 | `make mutant-proof-reset` | The parts of survivor 108's proof from a free start through the reset, run on the units (`runs/mutants-3.rst`) |
 | `make mutant-proof-top-reset` | The proof of surviving mutant 108 on both whole tops from a free start through the reset, with its self-tests (`runs/mutants-4.rst`, 20 to 50 minutes) |
-| `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make eco-frozen-netlist`, `make checks` and `make eco-check` |
+| `make signoff` | The whole sign-off runs of the frozen design and of the late kit ECO, then `make checks` and `make eco-check` |
 | `make late-kit`, `make eco` | The late kit release applied by script to copies of the kit, and the ECO on the signed layout |
 | `make model-timing` | The hand-off timing models against the ECO'd netlist and parasitics at every port, in functional and scan shift mode, each corner and mode in a session of its own, with its self-test `make model-timing-broken`; both are part of `make checks` |
 | `make model-timing-drivers` | The same comparison at SS and FF with other registers, a cell at each input or a buffer on the clock pin, `MODEL_DRIVER_JOBS` sessions at a time (6 minutes with 12); part of `make checks` |
-| `make eco-frozen-netlist` | Sign-off's frozen check of the ECO's ports, netlist, logic and clock tree against the signed layout's netlist (also run by `make signoff`) |
+| `make crosstalk-bound` | The ECO's layout at the late kit (or, with `XTALK_TARGET=signed`, the signed layout at the kit) timed with the coupling capacitance taken twice for late timing and not at all for early timing, at SS and FF in both modes, with its self-test `make crosstalk-bound-broken`; both are part of `make checks` |
 | `make handoff` | GDS, LEF, timing models per corner, netlist, parasitics, constraints and pin order of the ECO'd database in `build/handoff/` |
 
 Make `build/` a link to a folder outside the checkout before the first run; every result is rebuilt from the committed files.
