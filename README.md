@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and five rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes), `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes) and `rebuild-5` (commit f28772d, with the ECO's hold repair and its sign-off, 35 minutes). The digests of 21 results are in `runs/manifest.sha256`, written again from the build of commit bd0d6bf for the ECO's five results and four hand-off views; the build of `rebuild-5` equals all 21 file for file (`make manifest-check`), and those of `rebuild-2` to `rebuild-4` matched the earlier manifest, whose twelve results of the signed layout did not change. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **signed off** too: its recorded run `eco-6` on the changes of commit bd0d6bf ended in SIGNOFF PASS, its `frozen` check included, and `make checks` and `make eco-check` passed on that build. Besides the late kit, that ECO pads the hold paths that would miss with the coupling capacitance bounded (twice its value for late timing, none for early timing), which the signed layout misses by 7.5 ps at FF; it adds 300 buffers and resizes 2 cells, and moves none. Every figure in this README was measured again, and found equal, in the build of `rebuild-5` (commit f28772d). The table of runs is in `runs/README.rst`.
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and five rebuilds by `make signoff` from a clean clone and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes), `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes) and `rebuild-5` (commit f28772d, with the ECO's hold repair and its sign-off, 35 minutes). The digests of 21 results are in `runs/manifest.sha256`, written again from the build of commit bd0d6bf for the ECO's five results and four hand-off views; the build of `rebuild-5` equals all 21 file for file (`make manifest-check`), and those of `rebuild-2` to `rebuild-4` matched the earlier manifest, whose twelve results of the signed layout did not change. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **signed off** too: its recorded run `eco-6` on the changes of commit bd0d6bf ended in SIGNOFF PASS, its `frozen` check included, and `make checks` and `make eco-check` passed on that build. Besides the late kit, that ECO pads the hold paths that would miss with the coupling capacitance bounded (twice its value for late timing, none for early timing), which the signed layout misses by 7.5 ps at FF; it adds 300 buffers and resizes 2 cells, and moves none. The figures of both sign-off runs and of `make checks` in this README were measured again, and found equal, in the build of `rebuild-5` (commit f28772d); the DRC draws and the project's DRC on all windows (`drc-2`, `drc-3`) and the proof of survivor 108 from a free start (`mutants-4`) were not run again there. The table of runs is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
