@@ -245,6 +245,14 @@ drc-tiles:
 	@rm -rf $(DRC_TILES_DIR)/all
 	$(DRC_PYTHON) tests/drc_tiles.py $(DRC_TILES_ARGS) --out $(DRC_TILES_DIR)/all
 
+# The same on the ECO's layout, which is the one handed off, with the stock rules read from the ECO's
+# whole sign-off run: the cells that the ECO added and the nets that it routed again are checked on
+# every window too. About 40 minutes on 12 cores, after make signoff.
+.PHONY: drc-tiles-eco
+drc-tiles-eco:
+	@$(MAKE) --no-print-directory drc-tiles DRC_TILES_GDS=$(ECO_DIR)/7_eco.gds \
+	  DRC_TILES_STOCK=$(SIGNOFF_DIR)/dmvr_eco DRC_TILES_DIR=$(CHECK_DIR)/drc_tiles_eco
+
 # Bad input: an M2 sliver narrower than the rule, drawn into a window that no draw covered, and the taps
 # near it left out of the latch-up condition: both must fail
 drc-tiles-broken:
