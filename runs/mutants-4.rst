@@ -56,5 +56,7 @@ A third self-test
 
     The third self-test is found through the register pairs, which are compared one cycle before the outputs. It shows that the base case is not empty. It does not show that the first two self-tests' differences would be found from the start, which stays unshown for lack of time: a base case of three cycles took 47 minutes.
 
+    On commit d95c285, on the new machine of `rebuild-6 <rebuild-6.rst>`_ and beside that build, the whole target passed again with the same three self-test verdicts, in 3,415 s (the proof's own line gives 3,412 s).
+
 What stays assumed
     The two tops start from the same state; a clock gate passes or blocks whole clock edges as its latched enable says; an SRAM's output follows from its pin history and equal start contents, as the behavioural model has it. The proof is of the RTL, not of the netlist.
