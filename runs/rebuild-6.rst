@@ -43,3 +43,5 @@ Reading
 
 Not shown
     A machine of another description, another system or other tool versions; the two machines here may share their hardware model.
+
+``bash .ci/run`` in a fresh clone of commit ef7bb90 with an empty ``HOME`` then passed 6 of 6 steps in 17 minutes (992 s) on the same machine: the function checks 178 s, the bench at 16 lanes 27 s, the mutant proofs 451 s, the flow through placement with equivalence and the early run 307 s, the floorplan check 24 s.
