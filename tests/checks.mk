@@ -198,16 +198,27 @@ mutant-proof-reset:
 # make drc-windows counts the windows that the whole run and those draws covered. The script needs
 # Python with the klayout module ($(PYTHON_EXE)).
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15
-DRC_DRAWS ?= $(SIGNOFF_DIR)/dmvr $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/drc_seed$(seed))
+DRC_DRAW_PREFIX ?= $(SIGNOFF_DIR)/drc_seed
+DRC_DRAWS ?= $(SIGNOFF_DIR)/dmvr $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_PREFIX)$(seed))
 DRC_WINDOWS_DIR ?= $(CHECK_DIR)/drc_windows
 DRC_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: drc-draws
 drc-draws:
 	@for seed in $(DRC_SEEDS); do \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREAD_COUNT) --out $(SIGNOFF_DIR)/drc_seed$$seed \
-	    > $(SIGNOFF_DIR)/drc_seed$$seed.log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_DIR)/drc_seed$$seed.log; \
-	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_DIR)/drc_seed$$seed.log || exit 1; done
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREAD_COUNT) --out $(DRC_DRAW_PREFIX)$$seed \
+	    > $(DRC_DRAW_PREFIX)$$seed.log 2>&1; status=$$?; tail -n 1 $(DRC_DRAW_PREFIX)$$seed.log; \
+	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(DRC_DRAW_PREFIX)$$seed.log || exit 1; done
+
+# The same draws of sign-off's drc check on the late kit ECO's layout, the one handed off, each into
+# build/signoff/eco_drc_seedN, and the windows that they cover together with the ECO's whole run.
+.PHONY: drc-draws-eco drc-windows-eco
+drc-draws-eco:
+	@$(MAKE) --no-print-directory drc-draws SIGNOFF_CONFIG=signoff/dmvr_eco.toml DRC_DRAW_PREFIX=$(SIGNOFF_DIR)/eco_drc_seed
+
+drc-windows-eco:
+	@$(MAKE) --no-print-directory drc-windows \
+	  DRC_DRAWS="$(SIGNOFF_DIR)/dmvr_eco $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/eco_drc_seed$(seed))"
 
 .PHONY: drc-windows drc-windows-broken
 drc-windows:
