@@ -1,5 +1,5 @@
 DRC 4: the kit's deck on every window of the ECO's layout
-========================================================
+=========================================================
 
 The late kit ECO of `eco-6 <eco-6.rst>`_ adds 300 hold buffers, resizes 2 cells and routes 668 nets again, so its layout is no longer the signed one that `drc-3 <drc-3.rst>`_ checked on all 414 windows. The ECO's whole sign-off run checks 83 windows of it and passed. This record runs the same project check as `drc-3 <drc-3.rst>`_ on every window of the ECO's layout, the one that is handed off. Sign-off's verdicts stand as they are; this run judges only what its draw leaves out.
 

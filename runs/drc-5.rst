@@ -1,5 +1,5 @@
 DRC 5: sign-off's drc check drawn nine more times on the ECO's layout
-====================================================================
+=====================================================================
 
 The ECO's whole sign-off run (`eco-6 <eco-6.rst>`_, repeated in `rebuild-6 <rebuild-6.rst>`_) checks 83 of the 414 windows of the ECO's layout, the one handed off. `drc-4 <drc-4.rst>`_ found every window clean by the project's own check; this record draws sign-off's own drc check on more windows of that layout, as `drc-2 <drc-2.rst>`_ did on the signed layout, so that sign-off's verdict reaches more of it.
 
