@@ -4,7 +4,7 @@
 
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: the window macros in two columns facing the spine, the template macro and the pins on the west edge">
 
-The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and six rebuilds by `make signoff` from a clean checkout and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes), `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes), `rebuild-5` (commit f28772d, with the ECO's hold repair and its sign-off, 35 minutes) and `rebuild-6` (commit d95c285, on a new machine, 92 minutes). The digests of 21 results are in `runs/manifest.sha256`, written again from the build of commit bd0d6bf for the ECO's five results and four hand-off views; the builds of `rebuild-5` and of `rebuild-6`, on a new machine, equal all 21 file for file (`make manifest-check`), and those of `rebuild-2` to `rebuild-4` matched the earlier manifest, whose twelve results of the signed layout did not change. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **signed off** too: its recorded run `eco-6` on the changes of commit bd0d6bf ended in SIGNOFF PASS, its `frozen` check included, and `make checks` and `make eco-check` passed on that build. Besides the late kit, that ECO pads the hold paths that would miss with the coupling capacitance bounded (twice its value for late timing, none for early timing), which the signed layout misses by 7.5 ps at FF; it adds 300 buffers and resizes 2 cells, and moves none. The figures of both sign-off runs and of `make checks` in this README were measured again, and found equal, in the builds of `rebuild-5` (commit f28772d) and `rebuild-6` (commit d95c285); on the build of `rebuild-6` the proof of survivor 108 from a free start (`mutants-4`) passed again, the project's DRC on all windows ran on the ECO's layout, the one handed off (`drc-4`), and sign-off's drc check was drawn nine more times on that layout (`drc-5`); the fifteen DRC draws on the signed layout (`drc-2`) were not run again. The table of runs is in `runs/README.rst`.
+The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended in SIGNOFF PASS, and `make checks` passed on its build. Every figure below was first measured in the run that its row names and is repeated exactly by every later run of the same kind: `signoff-3` to `signoff-5`, `release-1` (`signoff run --release`), and six rebuilds by `make signoff` from a clean checkout and an empty build folder, `rebuild-1` (commit 7e6142a), `rebuild-2` (commit 4b9d280, on a named machine), `rebuild-3` (commit 5a5ff22, the same machine, 37 minutes), `rebuild-4` (commit 1cdbb1d, with the strengthened own checks, 40 minutes), `rebuild-5` (commit f28772d, with the ECO's hold repair and its sign-off, 35 minutes) and `rebuild-6` (commit d95c285, on a new machine, 92 minutes). The digests of 21 results are in `runs/manifest.sha256`, written again from the build of commit bd0d6bf for the ECO's five results and four hand-off views; the builds of `rebuild-5` and of `rebuild-6`, on a new machine, equal all 21 file for file (`make manifest-check`), and those of `rebuild-2` to `rebuild-4` matched the earlier manifest, whose twelve results of the signed layout did not change. The RTL since the freeze adds only the 16-lane schedule, which leaves the 32-lane netlist byte-identical. The late kit ECO is **signed off** too: its recorded run `eco-6` on the changes of commit bd0d6bf ended in SIGNOFF PASS, its `frozen` check included, and `make checks` and `make eco-check` passed on that build. Besides the late kit, that ECO pads the hold paths that would miss with the coupling capacitance bounded (twice its value for late timing, none for early timing), which the signed layout misses by 7.5 ps at FF; it adds 300 buffers and resizes 2 cells, and moves none. The figures of both sign-off runs and of `make checks` in this README were measured again, and found equal, in the builds of `rebuild-5` (commit f28772d) and `rebuild-6` (commit d95c285); on the build of `rebuild-6` the proof of survivor 108 from a free start (`mutants-4`) passed again, the project's DRC on all windows ran on the ECO's layout, the one handed off (`drc-4`), and sign-off's drc check was drawn fourteen more times on that layout, seeds 11 to 15 on the same build at commit 5e7f14c (`drc-5`); the fifteen DRC draws on the signed layout (`drc-2`) were not run again. The table of runs is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The design is **signed off**: the whole run `signoff-5` on commit f9c2bae ended 
 | SLVT share | <= 28% of cells | 12.6% | signoff-2 build, `make checks` |
 | Static IR drop per rail | <= 3% | 2.03% (estimate: typical-only macro power) | pdn-1 |
 | Signal layers M1 to M7, pins on M4 and M6, supply on M8 and M9 | as specified | routing and floorplan checks passed | signoff-2, `make checks` |
-| DRC (no class beyond a stock block's) | none | passed (83 of 414 windows); 15 draws passed, covering 259 of the 414 windows; the kit's deck on all 414 windows, by the project's own check: clean on the signed layout and on the ECO's; on the ECO's layout, 10 draws passed, covering 238 windows | signoff-2, drc-2, drc-3, drc-4, drc-5 |
+| DRC (no class beyond a stock block's) | none | passed (83 of 414 windows); 15 draws passed, covering 259 of the 414 windows; the kit's deck on all 414 windows, by the project's own check: clean on the signed layout and on the ECO's; on the ECO's layout, 15 draws passed, covering the same 259 windows | signoff-2, drc-2, drc-3, drc-4, drc-5 |
 | LVS | clean | passed | signoff-2 |
 | Routed netlist equal to the RTL (functional mode) | proved | proved in full by the project's own check; sign-off's `rtl` check leaves 1,006 of 34,184 points to random cycles | equiv-1, `make checks` |
 | Late kit: banned instances | 0 | 0 before and after | eco-6, `make eco-check` |
@@ -41,7 +41,7 @@ Open, each listed in `signoff/pending` where it has a key:
 - Two mutants survive the testbench at 32 lanes: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template block without beats never read as such, in the logic of `u_template.full_q`). The 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 is an adder constant of the column step that the 16-lane unit never reads. The command could not prove any of these equivalent in its time, so they stay counted as survivors. The project's own proofs show that survivors 5, 108 and 21 change no output (`make mutant-proof`, part of `make checks` and of the test command, each with self-tests that must fail; `runs/mutants-1.rst`, `runs/mutants-3.rst`). Survivor 5 is proved at its unit's outputs, and survivors 108 and 21 at the block's outputs. Every proof starts from all registers at zero, with the clock gates and SRAMs cut at their pins. For survivor 108 the start from an arbitrary power-up state followed by a reset is now proved too, on both whole tops at 32 lanes (`make mutant-proof-top-reset`, `runs/mutants-4.rst`): the walk registers and stage data that part after such a reset are held to conditions under which no unit reads them, with SRAM pins compared where the macro reads them and clock gates opened by their own enables. Its two self-tests with real differences fail only in the induction step, not by a trace from the start; a third, whose base case alone must fail, shows that the start can be reached and that the tops are compared from the first cycle. The target takes 20 to 50 minutes, so it is not part of `make checks`; the whole target passed on commit 2b104c3 in 53 minutes, on commit 81a4317 in 21 minutes on the machine of `rebuild-2`, with the third self-test on commit 112e467 in 23 minutes, and on commit d95c285 in 57 minutes on the new machine of `rebuild-6`, beside that build. The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
 - Repeatability across machines: the build of `rebuild-6` ran on a new machine, which started with no build folder, cache or installed Python packages, and equals `runs/manifest.sha256` in all 21 results, as the builds of `rebuild-2` to `rebuild-5` on the earlier machine do (the manifest was written again after `rebuild-4` for the ECO's results only). Both machines have the same description (Debian 13, AMD EPYC, 15 cores, 47 GB, the same tool versions), so a machine of another kind, another system or other tool versions has not been compared, and whether the hardware under the two differs is not known. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it, `rebuild-6` included (`runs/eco-2.rst`, `runs/rebuild-1.rst`, `runs/rebuild-6.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
 - The unit at 16 lanes (`COLUMNS` = 16) passes every bench run (`make bench-16`, 3,473 cycles a block) and its own whole sign-off (`make signoff-16`, SIGNOFF PASS in run `columns16-2`, setup +38.8 ps, hold +9.0 ps, 39,980 cells), but it has no late kit ECO and no hand-off; the unit that is handed off keeps 32 lanes, and its synthesized netlist is byte-identical to the frozen one (`runs/columns16-1.rst`).
-- Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; on the signed layout fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`), and on the ECO's layout, the one handed off, ten draws (the default and seeds 2 to 10, `make drc-draws-eco`) all passed and covered 238 (`make drc-windows-eco`, `runs/drc-5.rst`; seeds 11 to 15 were not run there for lack of time). The other 155 windows of the signed layout and 176 of the ECO's are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, on the signed layout and, by `make drc-tiles-eco` on the build of `rebuild-6`, on the ECO's layout too (`runs/drc-4.rst`), with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
+- Sign-off's drc check runs the deck on 83 of the die's 414 windows in each run; on the signed layout fifteen draws (the default and seeds 2 to 15, `make drc-draws`) all passed and together covered 259 windows (`make drc-windows`, `runs/drc-2.rst`), and on the ECO's layout, the one handed off, the same fifteen draws (`make drc-draws-eco`) all passed and covered the same 259 windows (`make drc-windows-eco`, `runs/drc-5.rst`). The other 155 windows of each layout are judged only by the project's own run of the same kit deck on every window (`make drc-tiles`, `runs/drc-3.rst`, on commit 3a1a3c2, and with the same counts on the build of `rebuild-2`): all 414 windows clean apart from the rules that stock blocks break, on the signed layout and, by `make drc-tiles-eco` on the build of `rebuild-6`, on the ECO's layout too (`runs/drc-4.rst`), with the macros' own pin-shape markers set apart, and it fails as it must on a spoiled copy (`make drc-tiles-broken`). That run is not sign-off's verdict. Its latch-up rule (ACTIVE.LUP.1) reaches 30 um, further than a clip, and run alone on the whole die it did not end in 90 minutes; the script holds the die instead to a stricter condition (every device within 30 um of a tap of its kind), which holds and implies the rule. Inside the macros' outlines, below M5, nothing is checked, since the macros are black boxes.
 - The four-state reset runs show only that the control outputs and records of one case are known after reset. Of 56 copies of the RTL, each without one register's reset, the RTL run passes 29 (an unknown case selector takes the default branch) and the run of the netlist 25, also with the streams idle for 32 edges after reset, so their power-up values reach no output in that case; whether another sequence needs their resets is not shown (`runs/checks-2.rst`).
 - Crosstalk: sign-off's timing, like the flow's, grounds coupling capacitance, so the project's own bound (`make crosstalk-bound`, `runs/eco-6.rst`) stands in, and it is not sign-off's verdict. It takes a Miller factor of 2 on every net at once, which bounds neighbours whose transitions are no faster than the net's own; a faster neighbour can exceed it, and timing windows are not used, so in the other direction the bound is coarse. It covers the block's own wires only, not the top's wires over the block or to its pins. The signed layout of `signoff-2`, which is not the one handed off, misses the bound by 7.5 ps of hold at FF (190 ends) and by 5.8 ps at SS; the ECO's layout meets it.
 - The hand-off timing models are held to the netlist view with the drivers named in `runs/model-4.rst`, one buffer standing for the top's clock tree; that comparison grounds coupling capacitance, as sign-off's timing does, and the top's wires to the pins are not modelled. An earlier fault of the harness (its registers' own inputs left out of the port nets' parasitics) made the models look up to 5.69 ps optimistic in `runs/model-3.rst`, and the allowance was raised to 6 ps for it; `runs/model-4.rst` finds the fault, adds a check that stops on it, and sets the allowance back to 5 ps.
@@ -60,7 +60,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 | `make checks` | The project's own checks: scan shift through every chain, the four-state reset runs of the RTL and of the routed netlist, the targets that sign-off does not measure, the timing views' corners, the proofs of surviving mutants 5, 108 and 21, the bench at 16 lanes, the routed netlist's equivalence with the RTL and its self-test, the timing models against the netlist view with several drivers, the crosstalk bound on the ECO's layout, and the self-tests of `make drc-tiles` and `make manifest-check` |
 | `make manifest`, `make manifest-check` | The SHA-256 of 21 results of `make signoff` written into `runs/manifest.sha256`, and a build compared with it file by file, with its self-test `make manifest-check-broken`, which `make checks` runs |
 | `make drc-draws`, `make drc-windows` | Sign-off's drc check alone on the seeds of `DRC_SEEDS`, and the count of die windows that those draws and the whole run covered, with its self-test `make drc-windows-broken` |
-| `make drc-draws-eco`, `make drc-windows-eco` | The same on the late kit ECO's layout, with the ECO's sign-off configuration, each draw into `build/signoff/eco_drc_seedN` (15 to 17 minutes a draw on 7 or 8 threads on the machine of `rebuild-6`; `runs/drc-5.rst`) |
+| `make drc-draws-eco`, `make drc-windows-eco` | The same on the late kit ECO's layout, with the ECO's sign-off configuration, each draw into `build/signoff/eco_drc_seedN` (15 to 20 minutes a draw on 7 or 8 threads, and 28 minutes for the count of fifteen draws, on the machine of `rebuild-6`; `runs/drc-5.rst`) |
 | `make drc-tiles` | The kit's DRC deck on every window of the die, one clip each, with the latch-up condition on the whole die (about 40 minutes on 12 cores, after `make signoff`), with its self-test `make drc-tiles-broken`, which `make checks` runs |
 | `make drc-tiles-eco` | The same on the late kit ECO's layout, the one handed off, with the stock rules read from the ECO's sign-off run (59 minutes on 12 cores on the machine of `rebuild-6`, after `make signoff`; `runs/drc-4.rst`) |
 | `make mutant-proof-reset` | The parts of survivor 108's proof from a free start through the reset, run on the units (`runs/mutants-3.rst`) |
