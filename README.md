@@ -52,7 +52,7 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and r
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the bench at 16 lanes, the proofs of the surviving mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check (6 of 6 steps passed in 17 minutes (992 s) from a clean clone of commit ef7bb90 and in 20 minutes (1,219 s) from one of commit 4cf190c, each with an empty `HOME`, on the new machine of `rebuild-6`, and in 6 minutes from one of commit 9ef06f6 on the machine of `rebuild-2`; `make checks` passed on the working build of commit f28772d in 16 minutes and again in `rebuild-5` and `rebuild-6`, `runs/rebuild-6.rst`) |
+| `bash .ci/run` | The test command: model tests, sign-off's function checks with coverage and mutants, the bench at 16 lanes, the proofs of the surviving mutants, the flow through detailed placement with equivalence and the early sign-off run, and the floorplan check (6 of 6 steps passed in 17 minutes (992 s) from a clean clone of commit ef7bb90 in 20 minutes (1,219 s) from one of commit 4cf190c and in 18 minutes (1,091 s) from one of commit d38fa50, each with an empty `HOME`, on the new machine of `rebuild-6`, and in 6 minutes from one of commit 9ef06f6 on the machine of `rebuild-2`; `make checks` passed on the working build of commit f28772d in 16 minutes and again in `rebuild-5` and `rebuild-6`, `runs/rebuild-6.rst`) |
 | `make bench` | Every testbench run on the RTL |
 | `make bench-16` | Every testbench run on a copy of the RTL with 16 lanes |
 | `make route-16`, `make signoff-16` | Synthesis to GDS and the whole sign-off of the unit at 16 lanes, in `build/columns16/` |
