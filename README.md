@@ -36,7 +36,7 @@ Power on the workload is 66.3 mW at TT (estimate: typical-only macro views plus 
 
 Closed: the specification and interface (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the RTL (`rtl/`, frozen at 2473f7d, with only the 16-lane schedule added since, which leaves the 32-lane netlist byte-identical, `runs/freeze.rst`), the self-checking testbench (`tb/`, 11 runs), constraints for both modes, the flow from synthesis to GDS, the whole sign-off of the frozen design, the late kit ECO and its whole sign-off (`runs/eco-6.rst`), with hold repaired against a bound on crosstalk (`make crosstalk-bound`: the coupling capacitance taken twice for late timing and not at all for early timing, setup +42.4 ps and hold +1.4 ps, with a self-test that must fail), the hand-off views from the ECO'd database (`make handoff`), each held to its corner by `tests/check_views.py` and timed against the block's netlist with the full parasitics of every port net at all three corners in both modes (`make model-timing`, optimistic by at most 0.40 ps against the 5 ps of hold margin that `doc/integration.rst` asks the top to keep, and by at most 0.62 ps with eleven other arrangements of registers, input drivers and a clock buffer in `make model-timing-drivers`, runs `model-4` and `eco-6`), the unit at 16 lanes through its own sign-off (`make signoff-16`), and the routed netlist, the ECO's too, proved equal to the RTL in functional mode by the project's own check, which stands beside sign-off's `rtl` check because that check rests on random cycles for 1,006 of its 34,184 compare points (`make equiv-final`, with a self-test, `runs/equiv-1.rst`).
 
-Open, each listed in `signoff/pending` where it has a key:
+Open, each with its figure. None of these is a miss of a sign-off check, so `signoff/pending`, which holds only such misses, is empty:
 
 - Two mutants survive the testbench at 32 lanes: survivor 5 (the y-axis fit's `fit_q` inverted, `rtl/dmvr_error_surface.sv`) and survivor 108 (numbered 109 in earlier draws; a template block without beats never read as such, in the logic of `u_template.full_q`). The 16-lane sign-off drew two more. Survivor 0 (bit 16 of an accumulator stuck at 1) showed a gap in the bench, and three new blocks in the `config` case now catch it. Survivor 21 is an adder constant of the column step that the 16-lane unit never reads. The command could not prove any of these equivalent in its time, so they stay counted as survivors. The project's own proofs show that survivors 5, 108 and 21 change no output (`make mutant-proof`, part of `make checks` and of the test command, each with self-tests that must fail; `runs/mutants-1.rst`, `runs/mutants-3.rst`). Survivor 5 is proved at its unit's outputs, and survivors 108 and 21 at the block's outputs. Every proof starts from all registers at zero, with the clock gates and SRAMs cut at their pins. For survivor 108 the start from an arbitrary power-up state followed by a reset is now proved too, on both whole tops at 32 lanes (`make mutant-proof-top-reset`, `runs/mutants-4.rst`): the walk registers and stage data that part after such a reset are held to conditions under which no unit reads them, with SRAM pins compared where the macro reads them and clock gates opened by their own enables. Its two self-tests with real differences fail only in the induction step, not by a trace from the start; a third, whose base case alone must fail, shows that the start can be reached and that the tops are compared from the first cycle. The target takes 20 to 50 minutes, so it is not part of `make checks`; the whole target passed on commit 2b104c3 in 53 minutes, on commit 81a4317 in 21 minutes on the machine of `rebuild-2`, with the third self-test on commit 112e467 in 23 minutes, and on commit d95c285 in 57 minutes on the new machine of `rebuild-6`, beside that build. The mutant check itself passes (29 of 30 and 19 of 20 at 32 lanes, 28 of 30 and 19 of 20 at 16).
 - Repeatability across machines: the build of `rebuild-6` ran on a new machine, which started with no build folder, cache or installed Python packages, and equals `runs/manifest.sha256` in all 21 results, as the builds of `rebuild-2` to `rebuild-5` on the earlier machine do (the manifest was written again after `rebuild-4` for the ECO's results only). Both machines have the same description (Debian 13, AMD EPYC, 15 cores, 47 GB, the same tool versions), so a machine of another kind, another system or other tool versions has not been compared, and whether the hardware under the two differs is not known. One early build, whose machine is not recorded, gave a routed clock skew of 24.4 ps at SS against 23.6 ps; no later build repeated it, `rebuild-6` included (`runs/eco-2.rst`, `runs/rebuild-1.rst`, `runs/rebuild-6.rst`), and the same layout timed at the late kit gives exactly 24.4 ps, so the figure may have been read from that report, which is not confirmed.
