@@ -79,3 +79,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_block_cycles"
 max = 3500
+
+# outline fixed at RTL freeze: 179.010 x 222.750 um die at 52% utilization and 1.25:1
+[[goal]]
+figure = "die_area_um2"
+min = 39870
+max = 39880
