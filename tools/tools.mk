@@ -38,20 +38,5 @@ WRITE_EQUIV_JOB = python3 tools/eqcheck_job.py --threads $(THREAD_COUNT) --budge
 RUN_EQUIV = sh -c 'cd "$$(realpath "$$0")" && $(EQUIV_TOOL) --config job.yaml > "$$1" 2>&1; status=$$?; \
   tail -n 15 "$$1"; exit $$status'
 
-# Verdict of an equivalence job: $(EQUIV_VERDICT) FOLDER --expect equal|different
-EQUIV_VERDICT = python3 tools/eqcheck_verdict.py
-
 # Versions in use
 TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
-
-# Proof that surviving mutant 5 changes no output: $(RUN_MUTANT_PROOF) --out FOLDER
-RUN_MUTANT_PROOF = python3 tools/mutant_proof.py --rtl rtl
-
-# Proof that surviving mutant 108 changes no output of the block: $(RUN_MUTANT_PROOF_TEMPLATE) --out FOLDER
-RUN_MUTANT_PROOF_TEMPLATE = python3 tools/mutant_proof_template.py --rtl rtl
-
-# Proof that surviving mutant 21 of the 16-lane build changes no output: $(RUN_MUTANT_PROOF_LANES) --out FOLDER
-RUN_MUTANT_PROOF_LANES = python3 tools/mutant_proof_lanes.py --rtl rtl
-
-# Survivor 108 on both whole tops from a free start through the reset: $(RUN_MUTANT_PROOF_RESET) --out FOLDER
-RUN_MUTANT_PROOF_RESET = python3 tools/mutant_proof_reset.py --rtl rtl --timeout 3000
