@@ -22,7 +22,6 @@ include flow/config.mk
 -include tests/checks.mk
 -include eco/eco.mk
 -include flow/handoff.mk
--include flow/columns16.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES

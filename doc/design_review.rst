@@ -25,8 +25,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R3
      - Raising ``COLUMNS`` above 32 to reach 50,000 cells leaves half the lanes idle on 32-wide candidates, and the cycle target scaled with 1/``COLUMNS`` is then missed.
      - medium
-     - The datapath supports 16 to 32 lanes, and both counts are built. If the count at 32 is below 50,000 the planned size is corrected; no logic is added.
-     - First synthesis (runs/synth-1.rst), ``make bench-16`` (runs/columns16-1.rst)
+     - The datapath supports 16 to 32 lanes, and both counts are simulated. 32 lanes is the count nearest 50,000 cells, and the planned size is corrected to the synthesized count; no logic is added.
+     - First synthesis (runs/synth-1.rst, Lane count), ``make bench-16`` (runs/columns16-1.rst)
    * - R4
      - The throughput run used SAD in pass 3, though mean-removed SAD is legal there, and a template of 4(W+H) samples (96 for 8x16) has no power-of-two mean.
      - medium

@@ -131,7 +131,7 @@ Units
      - ``dmvr``
      - Reset tree, clock gates (``dmvr_clock_gate``), scan ports
 
-``COLUMNS`` is the top's parameter, 32 by default, and the unit is built and tested at 16 and at 32 lanes. Above 32 a 32-wide candidate would fill only half the lanes, because each reference gives one row a cycle, so the plan's range is 16 to 32. At 32 lanes the cost engine has two lane halves of 16 lanes, and at 16 it has one. The search controller takes ``COLUMNS`` from the top and schedules its sweeps for the halves that exist (Pipeline and cycle budget). An assertion in ``dmvr_cost`` fails in simulation at any other count, because no other schedule is built. The first cell count at 32 lanes (46,627 cells, ``runs/synth-1.rst``) gave no reason to lower the count, so the signed design is the one at 32 lanes, with 46,295 cells at freeze against the 50,000 of the plan. At 16 lanes synthesis gives 39,980 cells, of which 9,377 are in the cost engine (``runs/columns16-1.rst``). The 16-lane unit is also laid out on a core of its own, 170.856 x 213.570 um by the same 52% rule, and passes its own sign-off (``make signoff-16``, ``runs/columns16-2.rst``) with +38.8 ps of setup slack at SS and +9.0 ps of hold slack at FF. The unit that is handed off has 32 lanes.
+``COLUMNS`` is the top's parameter, 32 by default, and the unit is simulated at 16 and at 32 lanes. Above 32 a 32-wide candidate would fill only half the lanes, because each reference gives one row a cycle, so the plan's range is 16 to 32. At 32 lanes the cost engine has two lane halves of 16 lanes, and at 16 it has one. The search controller takes ``COLUMNS`` from the top and schedules its sweeps for the halves that exist (Pipeline and cycle budget). An assertion in ``dmvr_cost`` fails in simulation at any other count, because no other schedule is built. Within that range 32 lanes comes nearest the planned 50,000 cells: the first synthesis gave 46,636 cells at 32 lanes (``runs/synth-1.rst``) and 39,980 at 16, of which 9,377 are in the cost engine (``runs/columns16-1.rst``). The design is therefore built and laid out at 32 lanes, and the planned size is corrected to the synthesized count (46,295 cells at freeze). The 16-lane build is simulated only (``make bench-16``), as the test of the lane range.
 
 The two queue entries and the two window banks are the same thing: block k uses entry and bank ``k mod 2``, and template bank ``k mod 2``. An entry is freed when the search has handed the block's last record to the vector output. Until then the loader cannot write its bank and the template path cannot write its template bank.
 

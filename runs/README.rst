@@ -138,7 +138,7 @@ Each run of the flow on the full design has a record in this folder, named after
      - 12,810
    * - `columns16-2 <columns16-2.rst>`_
      - f9c2bae, 16 lanes
-     - Sign-off, whole run, PASS
+     - Sign-off, whole run, PASS; withdrawn
      - +38.8
      - 0
      - +9.0 (FF)

@@ -1,6 +1,8 @@
 Columns 16, run 2: layout and sign-off of the unit at 16 lanes
 ==============================================================
 
+**Withdrawn.** The 16-lane layout was a second design beside the one at full size, which the requirements do not ask for, and its smaller die does not meet the outline goal of the limits that it included. Its configuration (``signoff/dmvr16.toml``), its make targets (``make route-16`` and ``make signoff-16``) and ``flow/columns16.mk`` have been taken out of the build. The 16-lane schedule of the RTL stays, and ``make bench-16`` tests it. This record stays as history.
+
 ``make route-16`` builds the 16-lane unit from a copy of the top whose ``COLUMNS`` default is 16 (``build/columns16/dmvr.sv``) and a design file that names it. It runs the same flow as the signed design, with the core sized by the 52% rule from the unit's own cell area rather than the frozen outline, and ``make signoff-16`` judges the result with ``signoff/dmvr16.toml``, which is ``signoff/dmvr.toml`` with the files of this build. The run below is ``signoff run signoff/dmvr16.toml --record`` on commit f9c2bae, after the two tests of `mutants-2 <mutants-2.rst>`_ were added to the ``config`` case. A first run on commit 646007d, before the second of those tests, also passed and had survivor 0.
 
 .. image:: columns16-2.png

@@ -23,7 +23,7 @@ The frozen RTL was synthesized by ``make synth`` at the slow corner, aiming at 9
    * - Aspect ratio (height over width)
      - 1.2504 for the core
    * - ``COLUMNS``
-     - 32 (runs/synth-1.rst)
+     - 32, the supported lane count nearest the planned 50,000 cells (runs/synth-1.rst, Lane count); the planned size is corrected to the synthesized count
 
 The die is the outline that the block's users see: the pins sit on its west edge, and its LEF abstract and GDS have this size.
 

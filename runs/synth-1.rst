@@ -77,7 +77,7 @@ At 9665aeb the netlist holds 46,636 cells with the nine macros, 10,411 of them r
 Lane count
 ----------
 
-At 32 lanes the design has 46,636 cells, which is below the planned 50,000. ``COLUMNS`` therefore stays at 32 and the throughput limit stays at 3,500 cycles a block. The planned size is corrected to the synthesized count of about 46,600 cells, to which layout adds its clock tree, repair and hold buffers. Nothing was added to the design to reach the planned size.
+The datapath supports 16 to 32 lanes. Above 32 a 32-wide candidate fills only half the lanes, because each reference gives one row a cycle, so more lanes would stand idle (review row R3). Within that range, 32 lanes is the count whose size comes nearest the planned 50,000 cells: 46,636 cells at 32 lanes, against 39,980 at 16 (`columns16-1 <columns16-1.rst>`_). ``COLUMNS`` is therefore 32, and the throughput limit stays at 3,500 cycles a block. Because the count at 32 is below 50,000, the planned size is corrected to the synthesized count of about 46,600 cells, to which layout adds its clock tree, repair and hold buffers. Nothing was added to the design to reach the planned size.
 
 Slow-corner paths
 -----------------

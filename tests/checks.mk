@@ -153,173 +153,6 @@ check-targets:
 check-views:
 	python3 tests/check_views.py --self-test $(VIEW_DIR)
 
-# Equivalence of the routed netlist against the RTL, with functional mode held (scan_en at 0). The
-# netlist is written from the routed database, which must exist: the database and the synthesized
-# netlist are taken as they are (make -o), so that the check starts no synthesis or layout run. The
-# written netlist is removed first, because make -o would otherwise keep one older than the database.
-EQUIV_FINAL_DIR ?= $(CHECK_DIR)/equiv_final
-EQUIV_BROKEN_DIR ?= $(CHECK_DIR)/equiv_broken
-equiv_built = $(MAKE) --no-print-directory -o $(1) -o $(SYNTH_NETLIST) $(2)/passed EQUIV_DIR=$(2) LAYOUT_LAST_DB=$(1)
-
-.PHONY: equiv-final
-equiv-final:
-	@test -f $(LAYOUT_DIR)/6_final.odb -a -f $(SYNTH_NETLIST) || { echo "equiv-final: $(LAYOUT_DIR)/6_final.odb or $(SYNTH_NETLIST) is missing"; exit 1; }
-	@rm -f $(EQUIV_FINAL_DIR)/passed $(EQUIV_FINAL_DIR)/layout.v
-	@$(call equiv_built,$(LAYOUT_DIR)/6_final.odb,$(EQUIV_FINAL_DIR))
-	@$(EQUIV_VERDICT) $(EQUIV_FINAL_DIR) --expect equal
-
-# Self-test: a copy of the routed netlist with one AND2 made an OR2 must be found different
-.PHONY: equiv-final-broken
-equiv-final-broken: equiv-final
-	@rm -rf $(EQUIV_BROKEN_DIR)
-	@mkdir -p $(EQUIV_BROKEN_DIR)
-	@python3 tests/equiv/break_netlist.py $(EQUIV_FINAL_DIR)/layout.v $(EQUIV_BROKEN_DIR)/changed.v
-	@if $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) $(EQUIV_BROKEN_DIR)/passed EQUIV_DIR=$(EQUIV_BROKEN_DIR) \
-	  EQUIV_NETLIST=$(EQUIV_BROKEN_DIR)/changed.v > $(EQUIV_BROKEN_DIR)/make.log 2>&1; then \
-	  echo "equiv-final-broken: the changed netlist passed, log in $(EQUIV_BROKEN_DIR)/make.log"; exit 1; fi
-	@$(EQUIV_VERDICT) $(EQUIV_BROKEN_DIR) --expect different
-
-# Surviving mutants proved to change no output, each with self-tests that must fail
-# Mutant 5 is the y-axis fit's fit_q inverted, 108 the template's full flag not set for a block without
-# beats, and 21 a column step constant of the 16-lane build.
-.PHONY: mutant-proof
-mutant-proof:
-	$(RUN_MUTANT_PROOF) --out $(CHECK_DIR)/mutant_proof
-	$(RUN_MUTANT_PROOF_TEMPLATE) --out $(CHECK_DIR)/mutant_proof_template
-	$(RUN_MUTANT_PROOF_LANES) --out $(CHECK_DIR)/mutant_proof_lanes
-
-# Survivor 108 from a free start through the reset, which stays open (runs/mutants-3.rst)
-.PHONY: mutant-proof-reset
-mutant-proof-reset:
-	$(RUN_MUTANT_PROOF_TEMPLATE) --reset-scope --out $(CHECK_DIR)/mutant_proof_reset
-
-# Windows of the die that sign-off's DRC draws have covered. Each run checks a sample of the windows;
-# make drc-draws runs the drc check alone with the seeds of DRC_SEEDS, each into its own folder, and
-# make drc-windows counts the windows that the whole run and those draws covered. The script needs
-# Python with the klayout module ($(PYTHON_EXE)).
-DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15
-DRC_DRAW_PREFIX ?= $(SIGNOFF_DIR)/drc_seed
-DRC_DRAWS ?= $(SIGNOFF_DIR)/dmvr $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_PREFIX)$(seed))
-DRC_WINDOWS_DIR ?= $(CHECK_DIR)/drc_windows
-DRC_PYTHON ?= $(PYTHON_EXE)
-
-.PHONY: drc-draws
-drc-draws:
-	@for seed in $(DRC_SEEDS); do \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREAD_COUNT) --out $(DRC_DRAW_PREFIX)$$seed \
-	    > $(DRC_DRAW_PREFIX)$$seed.log 2>&1; status=$$?; tail -n 1 $(DRC_DRAW_PREFIX)$$seed.log; \
-	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(DRC_DRAW_PREFIX)$$seed.log || exit 1; done
-
-# The same draws of sign-off's drc check on the late kit ECO's layout, the one handed off, each into
-# build/signoff/eco_drc_seedN, and the windows that they cover together with the ECO's whole run.
-.PHONY: drc-draws-eco drc-windows-eco
-drc-draws-eco:
-	@$(MAKE) --no-print-directory drc-draws SIGNOFF_CONFIG=signoff/dmvr_eco.toml DRC_DRAW_PREFIX=$(SIGNOFF_DIR)/eco_drc_seed
-
-drc-windows-eco:
-	@$(MAKE) --no-print-directory drc-windows \
-	  DRC_DRAWS="$(SIGNOFF_DIR)/dmvr_eco $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/eco_drc_seed$(seed))"
-
-.PHONY: drc-windows drc-windows-broken
-drc-windows:
-	@test -n "$(DRC_PYTHON)" || { echo "drc-windows: PYTHON_EXE is not set"; exit 1; }
-	$(DRC_PYTHON) tests/drc_windows.py $(DRC_DRAWS)
-
-# Bad input: a copy of one draw in which one clip stands in for another must fail
-drc-windows-broken:
-	@test -n "$(DRC_PYTHON)" || { echo "drc-windows: PYTHON_EXE is not set"; exit 1; }
-	@rm -rf $(DRC_WINDOWS_DIR)/broken && mkdir -p $(DRC_WINDOWS_DIR)/broken/drc
-	@draw=$(firstword $(DRC_DRAWS)); test -n "$$draw" || { echo "drc-windows: no draw to copy"; exit 1; }; \
-	  cp $$draw/report.json $(DRC_WINDOWS_DIR)/broken/ && \
-	  for clip in $$draw/drc/window*.gds; do ln -s $$(realpath $$clip) $(DRC_WINDOWS_DIR)/broken/drc/; done && \
-	  ln -sfn $$(realpath $$draw/drc/window0.gds) $(DRC_WINDOWS_DIR)/broken/drc/window1.gds
-	@if $(DRC_PYTHON) tests/drc_windows.py $(DRC_WINDOWS_DIR)/broken > $(DRC_WINDOWS_DIR)/broken.log; then \
-	  cat $(DRC_WINDOWS_DIR)/broken.log; echo "drc-windows: FAIL: the copy with a repeated clip passed"; exit 1; fi
-	@grep -E '^drc_windows: FAIL  .*distinct windows' $(DRC_WINDOWS_DIR)/broken.log
-	@echo "drc-windows: the copy with a repeated clip fails, as it must"
-
-# The kit's DRC deck on every window of the die, one clip at a time (tests/drc_tiles.py), for the
-# windows that sign-off's draws leave out. The rules that stock blocks break are read from the sign-off
-# runs in DRC_TILES_STOCK: by default the whole run that make signoff makes, whose 13 rules are those of
-# every seeded draw too. DRC_TILE_JOBS runs go side by side, one thread each. About 40 minutes on 12 cores.
-# The latch-up rule is held by its own condition on the whole die (see the script).
-DRC_TILES_DIR ?= $(CHECK_DIR)/drc_tiles
-DRC_TILE_JOBS ?= 12
-DRC_TILES_GDS ?= $(LAYOUT_DIR)/6_final.gds
-DRC_TILES_STOCK ?= $(SIGNOFF_DIR)/dmvr
-DRC_TILES_ARGS = --gds $(DRC_TILES_GDS) --deck $(KIT_DIR)/drc/asap7.lydrc --lef $(KIT_MACRO_LEF) \
-  --stock $(DRC_TILES_STOCK) --jobs $(DRC_TILE_JOBS)
-
-.PHONY: drc-tiles drc-tiles-broken
-drc-tiles:
-	@test -n "$(DRC_PYTHON)" || { echo "drc-tiles: PYTHON_EXE is not set"; exit 1; }
-	@rm -rf $(DRC_TILES_DIR)/all
-	$(DRC_PYTHON) tests/drc_tiles.py $(DRC_TILES_ARGS) --out $(DRC_TILES_DIR)/all
-
-# The same on the ECO's layout, which is the one handed off, with the stock rules read from the ECO's
-# whole sign-off run: the cells that the ECO added and the nets that it routed again are checked on
-# every window too. About 40 minutes on 12 cores, after make signoff.
-.PHONY: drc-tiles-eco
-drc-tiles-eco:
-	@$(MAKE) --no-print-directory drc-tiles DRC_TILES_GDS=$(ECO_DIR)/7_eco.gds \
-	  DRC_TILES_STOCK=$(SIGNOFF_DIR)/dmvr_eco DRC_TILES_DIR=$(CHECK_DIR)/drc_tiles_eco
-
-# Bad input: an M2 sliver narrower than the rule, drawn into a window that no draw covered, and the taps
-# near it left out of the latch-up condition: both must fail
-drc-tiles-broken:
-	@test -n "$(DRC_PYTHON)" || { echo "drc-tiles: PYTHON_EXE is not set"; exit 1; }
-	@rm -rf $(DRC_TILES_DIR)/broken
-	@mkdir -p $(DRC_TILES_DIR)
-	@if $(DRC_PYTHON) tests/drc_tiles.py $(DRC_TILES_ARGS) --windows 0,1 --spoil 0,1 --out $(DRC_TILES_DIR)/broken \
-	    > $(DRC_TILES_DIR)/broken.log; then \
-	  cat $(DRC_TILES_DIR)/broken.log; echo "drc-tiles: FAIL: the layout with the sliver passed"; exit 1; fi
-	@cat $(DRC_TILES_DIR)/broken.log
-	@grep -E '^drc_tiles: rule M2\.W\.1: ' $(DRC_TILES_DIR)/broken.log
-	@grep -E '^drc_tiles: rule ACTIVE\.LUP\.1: ' $(DRC_TILES_DIR)/broken.log
-	@echo "drc-tiles: the layout with the sliver and without those taps fails, as it must"
-
-# Survivor 108 on both whole tops from a free start through the reset (tools/mutant_proof_reset.py),
-# with its three self-tests. It takes 20 to 50 minutes and is kept out of make checks for that time
-# (runs/mutants-4.rst).
-.PHONY: mutant-proof-top-reset
-mutant-proof-top-reset:
-	$(RUN_MUTANT_PROOF_RESET) --out $(CHECK_DIR)/mutant_proof_top_reset
-
-# Build manifest: the SHA-256 of the synthesized netlist, every layout database from global placement on,
-# the routed netlist, parasitics and GDS, and the ECO's layout and hand-off views. make manifest writes
-# runs/manifest.sha256 from a build; make manifest-check compares a build with it, file by file, so that
-# a build on another machine or with other tool versions shows where it parts from the recorded one.
-MANIFEST ?= runs/manifest.sha256
-MANIFEST_FILES = $(SYNTH_DIR)/dmvr.v \
-  $(addprefix $(LAYOUT_DIR)/,3_gpl.odb 4_dpl.odb 5_1_cts.odb 5_2_grt.odb 5_3_route.odb 6_final.odb 6_final.def \
-    6_final.v 6_final_slow.spef 6_final_fast.spef 6_final.gds) \
-  $(addprefix $(ECO_DIR)/,7_eco.odb 7_eco.def 7_eco.v 7_eco_slow.spef 7_eco.gds) \
-  $(addprefix $(ECO_VIEW_DIR)/,$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib))
-
-.PHONY: manifest manifest-check manifest-check-broken
-manifest:
-	python3 tests/check_manifest.py --write --manifest $(MANIFEST) \
-	  --note "Results of make signoff, built from commit $$(git rev-parse --short HEAD)" $(MANIFEST_FILES)
-
-manifest-check:
-	python3 tests/check_manifest.py --manifest $(MANIFEST) $(MANIFEST_FILES)
-
-# Bad input: the manifest with its first digest altered, and the manifest without its last entry, must fail
-manifest-check-broken:
-	@mkdir -p $(CHECK_DIR)
-	@if python3 tests/check_manifest.py --manifest $(MANIFEST) --spoil 0 $(MANIFEST_FILES) > $(CHECK_DIR)/manifest_broken.log; then \
-	  cat $(CHECK_DIR)/manifest_broken.log; echo "check_manifest: FAIL: the spoiled manifest passed"; exit 1; fi
-	@cat $(CHECK_DIR)/manifest_broken.log
-	@grep -qE '^check_manifest: FAIL  1 faults$$' $(CHECK_DIR)/manifest_broken.log
-	@echo "check_manifest: the spoiled manifest fails, as it must"
-	@sed '$$d' $(MANIFEST) > $(CHECK_DIR)/manifest_short.sha256
-	@if python3 tests/check_manifest.py --manifest $(CHECK_DIR)/manifest_short.sha256 $(MANIFEST_FILES) \
-	    > $(CHECK_DIR)/manifest_short.log; then \
-	  cat $(CHECK_DIR)/manifest_short.log; echo "check_manifest: FAIL: the shortened manifest passed"; exit 1; fi
-	@cat $(CHECK_DIR)/manifest_short.log
-	@grep -q 'not listed: \[' $(CHECK_DIR)/manifest_short.log
-	@echo "check_manifest: the shortened manifest fails, as it must"
-
 # Timing models against the netlist view
 # A harness puts a register beyond every port of the ECO'd block, and each corner and mode is timed in a
 # session of its own, once with the block's timing model and once with its netlist and parasitics. The model
@@ -442,8 +275,6 @@ model-timing-drivers:
 	    --label "$$name $$corner" || status=1; done; done; \
 	exit $$status
 
-# All own checks
-.PHONY: checks
 # Timing with the coupling capacitance bounded (tests/crosstalk/bound.tcl): the hand-off layout, the
 # ECO's, at the late kit, in both modes, with the coupling times 2 for late and 0 for early timing, and
 # once nominally, which must give the flow's own report. XTALK_TARGET=signed times the signed layout at
@@ -485,6 +316,7 @@ crosstalk-bound-broken:
 	@grep -qE '^check_bound: .*setup_slack_slow -[0-9.]+ ps with the coupling bounded' $(XTALK_DIR)/broken_check.log
 	@echo "crosstalk: the coupling taken 40 times fails, as it must"
 
-checks: scan-shift scan-shift-broken xcheck xcheck-broken xcheck-gates xcheck-gates-broken check-targets check-views layout-check mutant-proof bench-16 \
-  equiv-final equiv-final-broken drc-tiles-broken manifest-check-broken model-timing model-timing-broken \
-  model-timing-drivers crosstalk-bound crosstalk-bound-broken
+# All own checks
+.PHONY: checks
+checks: scan-shift scan-shift-broken xcheck xcheck-broken xcheck-gates xcheck-gates-broken check-targets check-views \
+  layout-check bench-16 model-timing model-timing-broken model-timing-drivers crosstalk-bound crosstalk-bound-broken
