@@ -257,7 +257,17 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715 (ECO 8,738)
      - 12,810
+   * - `signoff-6 <signoff-6.rst>`_
+     - 2473f7d (ef62d24), locked outline goal
+     - Sign-off, whole runs of the signed layout and of the ECO's, both PASS with the die-area goal
+     - +81.3 (ECO +78.4)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715 (ECO 8,738)
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 
-`mutants-1 <mutants-1.rst>`_, `mutants-2 <mutants-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `mutants-4 <mutants-4.rst>`_, `drc-1 <drc-1.rst>`_, `drc-2 <drc-2.rst>`_, `drc-3 <drc-3.rst>`_, `drc-4 <drc-4.rst>`_, `drc-5 <drc-5.rst>`_, `equiv-1 <equiv-1.rst>`_, `model-1 <model-1.rst>`_, `model-2 <model-2.rst>`_, `model-3 <model-3.rst>`_, `model-4 <model-4.rst>`_, `checks-1 <checks-1.rst>`_ and `checks-2 <checks-2.rst>`_ are not flow runs: the first four trace and prove the mutants that survive the testbench (the fourth survivor 108 from a free start through the reset), the fifth checks the layout rules on eight more draws of windows, the sixth adds six draws and counts the distinct windows of all fifteen (259 of 414, all clean), the seventh runs the kit's deck on all 414 windows as the project's own check (all clean, with the latch-up rule held by a stricter condition on the whole die), the eighth does the same on the late kit ECO's layout (all clean), the ninth draws sign-off's drc check fourteen more times on that layout (the same 259 of 414 windows, all clean), the tenth proves the routed netlist equal to the RTL, the next four time the hand-off models against the netlist view at every port, in functional mode, then in scan shift mode too, then with the port nets' full parasitics, and then with the harness's own loads restored and with other drivers at the ports. The last two close gaps that spoiled inputs showed in the project's own checks, among them a four-state run of the routed netlist.
+`mutants-1 <mutants-1.rst>`_ to `mutants-4 <mutants-4.rst>`_, `drc-1 <drc-1.rst>`_ to `drc-5 <drc-5.rst>`_, `equiv-1 <equiv-1.rst>`_, `model-1 <model-1.rst>`_ to `model-4 <model-4.rst>`_, `checks-1 <checks-1.rst>`_ and `checks-2 <checks-2.rst>`_ are not flow runs. The mutants records trace the survivors of the testbench and prove them unobservable, the drc records draw sign-off's drc check on more windows and run the kit's deck on every window, and ``equiv-1`` proves the routed netlist equal to the RTL. Those scripts have since been taken out of the build, because they repeat or sample again checks that sign-off makes; the records stay as history. The model records time the hand-off models against the netlist view at every port, and the checks records close gaps that spoiled inputs showed in the project's own checks, among them a four-state run of the routed netlist.

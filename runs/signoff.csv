@@ -13,20 +13,6 @@ dmvr,setup_slack_ns,0.081267
 dmvr,synth_cells,46295
 dmvr,timed_endpoints,46836
 dmvr,wire_length_um,482821
-dmvr16,bench_block_cycles,3473
-dmvr16,bench_late_block_cycles,3473
-dmvr16,cell_area_um2,7603.37
-dmvr16,core_area_um2,36489.7
-dmvr16,die_area_um2,38169.1
-dmvr16,excepted_endpoints,0
-dmvr16,exceptions,2
-dmvr16,hold_slack_ns,0.008958
-dmvr16,period_ns,0.943
-dmvr16,power_mw,64.1071
-dmvr16,setup_slack_ns,0.038757
-dmvr16,synth_cells,39980
-dmvr16,timed_endpoints,43878
-dmvr16,wire_length_um,411293
 dmvr_eco,bench_block_cycles,2530
 dmvr_eco,bench_late_block_cycles,2530
 dmvr_eco,cell_area_um2,8738
