@@ -21,6 +21,7 @@ include flow/config.mk
 -include flow/route.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include flow/handoff_sdc.mk
 -include flow/handoff.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -101,6 +102,7 @@ signoff: route eco-gds eco-report eco-views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/dmvr
 	signoff run signoff/dmvr_eco.toml --out $(SIGNOFF_DIR)/dmvr_eco
 	$(MAKE) --no-print-directory checks eco-check
+	$(MAKE) --no-print-directory handoff handoff-sdc-check handoff-sdc-broken
 
 # Continuous integration
 .PHONY: ci
