@@ -267,6 +267,16 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715 (ECO 8,738)
      - 12,810
+   * - `release-2 <release-2.rst>`_
+     - 2473f7d (508b7f6), release 1.0
+     - Release runs of both layouts PASS with nothing open; make signoff from a clean clone PASS with the hand-off and its checks
+     - +81.3 (ECO +78.4)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715 (ECO 8,738)
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 

@@ -90,3 +90,62 @@ The own checks on this layout
     model_timing: x3 slow: inputs hold: model minus netlist -4.94 (ref_valid) to +0.62 ps (scan_in[8]), 401 pins, within the allowance
     check_bound: PASS
     crosstalk: the coupling taken 40 times fails, as it must
+
+Results for the late kit release
+    The release asks for four results. Each is given here as the release runs measured it (`release-2 <release-2.rst>`_), on the layout handed off.
+
+    The signed layout met the late kit unchanged: it holds no banned instance, and sign-off of that same layout at the late kit passed every check that it judged, with setup +78.4 ps at SS and hold +12.1 ps at FF (`eco-1 <eco-1.rst>`_, `eco-3 <eco-3.rst>`_). The 300 buffers and 2 resized cells of this ECO serve the project's own crosstalk target alone.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Result
+         - Before (signed layout)
+         - After (ECO's layout)
+       * - Banned instances: xp33 in every Vt flavor, half adders, inverting majority
+         - 0 of 143,953
+         - 0 of 144,225
+       * - Instances resized, added, removed, moved
+         - none
+         - 2, 300, 0, 0 (668 nets routed again)
+       * - Outline, pins, pin order, macro placement, logic, clock tree
+         - as signed
+         - 0 changes each (sign-off's ``frozen`` check)
+
+    Every target at +10% capacitance on M2 to M7, from the ECO's release run:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Target
+         - func, SS
+         - func, FF
+         - shift, SS
+         - shift, FF
+       * - Setup WNS (>= 0)
+         - +78.4 ps
+         - +277.2 ps
+         - +9,135.4 ps
+         - +9,334.2 ps
+       * - Hold WNS (>= 0)
+         - +34.6 ps
+         - +12.1 ps
+         - +34.6 ps
+         - +12.1 ps
+       * - Output setup and hold (port budgets)
+         - +262.0 and +92.0 ps
+         - +373.3 and +46.0 ps
+         - +9,318.9 and +92.0 ps
+         - +9,430.3 and +46.0 ps
+       * - Slew, capacitance (0 pins over)
+         - 254 ps of 320, 8.7 fF of 23.0
+         - 178 ps, 9.2 fF
+         - as func
+         - as func
+       * - Port register skew (<= 47.2 ps)
+         - 5.5 ps
+         - 4.3 ps
+         - 5.5 ps
+         - 4.3 ps
+
+    Static drop is 2.03% on VDD and 1.80% on VSS against 3% (estimate), DRC and LVS pass, and the crosstalk bound holds with setup +42.4 ps and hold +1.4 ps at FF (``make crosstalk-bound``).
