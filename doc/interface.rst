@@ -181,7 +181,7 @@ Malformed sequences are handled as follows, and none of them stalls the port.
 Sample streams
 --------------
 
-The unit frames both sample streams by count, in command order, so the upstream block must send exactly the beats below for each legal block, and none for a discarded one. The unit takes a block's beats only after its command has been accepted, and it accepts at most two blocks ahead of the record output. The upstream block must therefore present commands without waiting for ``ref_ready`` or ``nbr_ready``.
+The unit frames both sample streams by count, in command order, so the upstream block must send exactly the beats below for each legal block, and none for a discarded one. The unit takes a block's beats only after its command has been accepted. It accepts at most three blocks whose search has not ended, two in its queue and one held at the command input, which takes one word more before ``cmd_ready`` falls. The vector output holds up to two more records, so at most five accepted blocks can have records still to be transferred. The upstream block must therefore present commands without waiting for ``ref_ready`` or ``nbr_ready``.
 
 Reference beats
 ^^^^^^^^^^^^^^^
@@ -226,7 +226,7 @@ The top part is the 4 x W reconstructed samples directly above the block, row 0 
      - template and ``left_available``
      - ``H/4``
 
-A 32x32 block with both parts takes 16 neighbor beats. The template macro has one port and pass 3 reads have priority, so ``nbr_ready`` is low while a block's top template is loaded into its register buffer and for the whole of that block's pass 3. The port takes at most one beat every four cycles.
+A 32x32 block with both parts takes 16 neighbor beats. The template macro has one port and pass 3 reads have priority, so ``nbr_ready`` is low while a block's top template is loaded into its register buffer and for the whole of that block's pass 3. Two neighbor beats are taken at least four cycles apart.
 
 Records
 -------
@@ -280,7 +280,7 @@ Where requests meet
    * - Configuration packet against blocks already accepted
      - Applies only to blocks whose first word comes after it
    * - Template writes against pass-3 reads of the template macro
-     - Reads win; ``nbr_ready`` is low from the loading of the top template until the block's last record. Writes go to the other bank, so the order is free for the data.
+     - Reads win; ``nbr_ready`` is low from the loading of the top template until the search hands the block's last record to the vector output. Writes go to the other bank, so the order is free for the data.
    * - Window load of the next block against the search of the current one
      - They use different banks. A load starts when its block is accepted and its bank is free; the search starts when the load is complete and the previous search has ended, so the order is free.
    * - Pass 3 against a template that is still loading

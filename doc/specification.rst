@@ -265,7 +265,7 @@ The die is a rectangle of 1.25:1 with the long edge on the west, sized so that t
 
 The macro pins are all on one edge, on M4, so the window macros stand in two columns of four that face a north-south spine. The west column is mirrored so that its pins face east, and the east column faces west. Within each column the A and B macros of one reference are flipped vertically against each other, so that their read-data pins meet and the bank select sits at the junction. L0 is in the north half and L1 in the south half, so each shifter is level with its reference's read pins and the lanes meet at the cost engine in the middle. The search controller sits beside the cost engine because it closes the 4-cycle loop to the macro addresses.
 
-Over a macro only M5 to M7 are free, and of these only M6 runs east-west, with 731 tracks per macro height (46.8 um at a 64 nm pitch). The loader's write bus crosses the west column on M6, once for each reference's pair of macros, at the height of their write-data pins. That bus is 480 bits (two halves of 240) shared by banks A and B, against 1,462 tracks over the pair, so it takes a third of them. The template data and the control signals pass through the gap between the L0 and L1 pairs, where every layer is free. The template macro stands near the ``nbr_*`` pins with its pins facing east. The pin edge gets a placement keep-out deep enough for the fan-out of the 256 read pins in 12.3 um. The floorplan, macro placement, pins and grid are scripts that find objects by query and compute positions from the die.
+Over a macro only M5 to M7 are free, and of these only M6 runs east-west, with 731 tracks per macro height (46.8 um at a 64 nm pitch). The loader's write bus crosses the west column on M6, once for each reference's pair of macros, at the height of their write-data pins. That bus is 480 bits (two halves of 240) shared by banks A and B, against 1,462 tracks over the pair, so it takes a third of them. The template data and the control signals pass through the gap between the L0 and L1 pairs, where every layer is free. The template macro stands near the ``nbr_*`` pins with its pins facing east. The pin edge gets a placement keep-out of 5.292 um, as deep as 256 tracks shared between M3 and M5, for the fan-out of the 256 read pins. The floorplan, macro placement, pins and grid are scripts that find objects by query and compute positions from the die.
 
 The pins follow the inter-prediction block's east edge, north to south: ``mv_*``, ``cmd_*``, ``clk``, ``rst_n``, ``ref_*``, ``nbr_*``, ``scan_*``. They alternate between M4 and M6.
 
