@@ -36,7 +36,8 @@
       "+test=random +case=random",
       "+test=stalls +case=random +seed=3",
       "+test=reset",
-      "+test=late_neighbors +case=workload"
+      "+test=late_neighbors +case=workload",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

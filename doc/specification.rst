@@ -183,7 +183,7 @@ The segment sums for the mean are taken from two 17-lane halves of each shifter,
 
 At 16 lanes a row that needs 32 lanes takes two cycles. A row of a 32-wide candidate takes columns 0 to 15 and then 16 to 31 into one accumulator. A mean sweep row of a 32-wide walk takes two 18-column sums, at column offsets 0 and 16, whose totals are the three 34-column sums. Mean sweep rows of narrower walks take one cycle, as at 32 lanes, because 18 columns cover them. Each 8- or 16-wide bilateral sweep takes one candidate. In pass 3 a sweep pairs the L0 and L1 walks only when the subblock has a left part. Each top row then takes L0 and then L1, and each 4-wide left row carries L0 in lanes 0 to 7 and L1 in lanes 8 to 15, with one accumulator for each walk. Without a left part a round evaluates the L0 walk's candidates first and then the L1 walk's. The window storage, the loader, the template path, the stages and the 4-cycle search loop are the same at both counts. At 16 lanes the segment sums read only the first lane of each shifter's upper half, and synthesis removes the other 16.
 
-The search loop runs from stage C of a round's last candidate to the next round's first row leaving the macro in stage R: compare, move and next address, address register, read. It is at most 4 cycles. An assertion in ``dmvr_search`` holds it, and the project's loop check runs the testbench with it.
+The search loop runs from stage C of a round's last candidate to the next round's first row leaving the macro in stage R: compare, move and next address, address register, read. It is at most 4 cycles. An assertion in ``dmvr_search`` holds it in every round that no reset cuts short, and the project's loop check runs the testbench with it.
 
 The cycle budget of a 32x32 block, all passes at their caps and mean-removed SAD throughout, is below for both lane counts. A round costs its sum sweep, its SAD sweeps, 3 cycles for the mean and about 12 cycles of pipeline and loop latency.
 

@@ -3,6 +3,7 @@
 
 import math
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -558,8 +559,49 @@ def reset_post():
     case.write()
 
 
+def sweep_case(pass_number, **settings):
+    """One 16x8 block with pass pass_number alone, on content that takes every walk straight to its cap."""
+    name = f"sweep_pass{pass_number}"
+    case = Case(name, 10 + pass_number)
+    settings["pass_enable"] = 1 << (pass_number - 1)
+    config = replace(model.RESET_CONFIG, **settings)
+    mv0 = (16 * 3, -16 * 5)
+    mv1 = (-16 * 2, 16 * 4)
+
+    # search picture seeds for straight walks that reach the cap
+    for seed in range(100 * pass_number, 100 * pass_number + 200):
+        picture = smooth_picture(np.random.default_rng(seed), waves=3, noise=0.5, angles=(-0.35, 0.35),
+                                 periods=(40.0, 80.0))
+        content = picture_content(picture, (0, 0), (8, 6), (4, -1))
+        traces = trial(16, 8, content, config, top=True, left=False, mv0=mv0, mv1=mv1)
+        if traces and all(trace.walk.at_cap and trace.walk.candidates == 5 + 3 * trace.walk.cap
+                          for trace in traces):
+            break
+    else:
+        raise GenerationError(f"{name}: no picture takes every walk to its cap")
+    case.config(**settings)
+    case.block(16, 8, content, top=True, left=False, mv0=mv0, mv1=mv1)
+    case.write()
+    print(f"{name}: picture seed {seed}, {len(traces)} walks of {config.cap(pass_number) + 1} rounds", flush=True)
+
+
+# The testbench resets the unit at every cycle of these searches, so passes 1 and 2 use SAD and pass 1 a cap of 2
+# to keep them short. Pass 3 keeps the values after reset.
+def sweep_pass1():
+    sweep_case(1, cap1=2, mean_removed=0b000)
+
+
+def sweep_pass2():
+    sweep_case(2, mean_removed=0b000)
+
+
+def sweep_pass3():
+    sweep_case(3)
+
+
 def main():
-    generators = [workload, shapes, config, clip, review, avail, malformed, random_case, reset_pre, reset_post]
+    generators = [workload, shapes, config, clip, review, avail, malformed, random_case, reset_pre, reset_post,
+                  sweep_pass1, sweep_pass2, sweep_pass3]
     try:
         for generate in generators:
             generate()

@@ -989,14 +989,16 @@ module dmvr_search
   assign pass3_active = pass3_active_q;
 
   // Search loop: the round's last cost is in the cost register, and three cycles
-  // later the next round's first row leaves the macros
+  // later the next round's first row leaves the macros. A reset sampled at any of
+  // those three edges cancels the round, so the check asks for all three free of reset.
   logic loop_start;
 
   assign loop_start = state_q == STATE_WAIT && round_end && continues != 2'b00;
 
   property search_loop;
     @(posedge clk) disable iff (reset !== 1'b0)
-      $past(loop_start, 3) |-> op_r_q.valid;
+      $past(loop_start, 3) && $past(reset, 3) === 1'b0 && $past(reset, 2) === 1'b0 && $past(reset, 1) === 1'b0
+        |-> op_r_q.valid;
   endproperty
 
   assert property (search_loop);

@@ -796,6 +796,66 @@ module dmvr_tb;
     wait_for_completion();
   endtask
 
+  // Sweep short resets through the search of each sweep case, then run the last case to its end
+  task automatic run_reset_sweep();
+    string cases [3];
+    int reference_cycle;
+    int search_cycles;
+    int resets;
+
+    cases = '{"sweep_pass1", "sweep_pass2", "sweep_pass3"};
+    resets = 0;
+    for (int stage = 0; stage < 3; stage++) begin
+      // Time the search from the last reference beat to the last record
+      wait (reference_index == reference_count);
+      reference_cycle = cycle;
+      wait (record_index == record_count);
+      search_cycles = cycle - reference_cycle;
+      $display("cycle %0d: %s: last record %0d cycles after the last reference beat", cycle, cases[stage],
+               search_cycles);
+      pulse_reset(4, 0, "", 1'b0, COMMAND_DEPTH);
+      check_restart();
+
+      // Reset at each edge of the search, the last reset loading the next case
+      for (int length = 1; length <= 3; length++) begin
+        $display("cycle %0d: %s: rst_n low for %0d cycles from each edge 1 to %0d after the last reference beat",
+                 cycle, cases[stage], length, search_cycles);
+        for (int moment = 1; moment <= search_cycles; moment++) begin
+          sweep_reset(length, moment, stage < 2 && length == 3 && moment == search_cycles ? cases[stage + 1] : "");
+          resets++;
+        end
+      end
+    end
+
+    $display("cycle %0d: %0d resets swept, traffic after the last reset", cycle, resets);
+    wait_for_completion();
+  endtask
+
+  // Hold rst_n low for length edges, the first of them moment edges after the last reference beat
+  task automatic sweep_reset(int length, int moment, string next_case);
+    int first_edge;
+
+    // Request the reset one edge ahead, since the driver steps rst_n at the falling edge
+    wait (reference_index == reference_count);
+    first_edge = cycle + moment;
+    wait (cycle == first_edge - 1);
+    reset_request = length;
+
+    // Check the reset's edges and restart the case
+    wait (in_reset);
+    if (cycle != first_edge) begin
+      fail($sformatf("rst_n first sampled low at edge %0d, expected %0d", cycle, first_edge));
+    end
+    if (next_case != "") begin
+      load_case(next_case);
+    end
+    wait (!in_reset);
+    if (reset_release_cycle != first_edge + length) begin
+      fail($sformatf("rst_n low for %0d edges, expected %0d", reset_release_cycle - first_edge, length));
+    end
+    check_restart();
+  endtask
+
   // Check that the first command word after reset is taken in the first cycle that allows it
   task automatic check_restart();
     repeat (8) @(posedge clk);
@@ -869,17 +929,18 @@ module dmvr_tb;
     output_stalls = test_name == "stalls";
     late_neighbors = 1'b0;
     $display("dmvr_tb: test %s, case %s, seed %0d, period %0.3f ns", test_name,
-             test_name == "reset" ? "reset_pre, reset_post" : case_name, seed, period_ns);
+             test_name == "reset" ? "reset_pre, reset_post" :
+             test_name == "reset_sweep" ? "sweep_pass1, sweep_pass2, sweep_pass3" : case_name, seed, period_ns);
 
     // Reject unknown tests
     if (!(test_name inside {"workload", "shapes", "config", "clip", "review", "avail", "malformed", "random", "stalls",
-                            "reset", "late_neighbors"})) begin
+                            "reset", "late_neighbors", "reset_sweep"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
 
     // Load the traffic and hold reset for six cycles
-    load_case(test_name == "reset" ? "reset_pre" : case_name);
+    load_case(test_name == "reset" ? "reset_pre" : test_name == "reset_sweep" ? "sweep_pass1" : case_name);
     reset_request = 6;
     wait (reset_seen && !in_reset);
 
@@ -889,6 +950,8 @@ module dmvr_tb;
       run_late_neighbors();
     end else if (test_name == "avail") begin
       run_avail();
+    end else if (test_name == "reset_sweep") begin
+      run_reset_sweep();
     end else begin
       wait_for_completion();
     end
