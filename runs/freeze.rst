@@ -53,4 +53,17 @@ The plan keeps about 25 ps of the setup slack for the 10% capacitance rise on M2
 Changes after the freeze
 ------------------------
 
-The only RTL change after the freeze adds the 16-lane schedule (merge 294f898, `columns16-1 <columns16-1.rst>`_). Its reason is the specification's lane range of 16 to 32, which the frozen RTL built at 32 only. Every change is switched on ``COLUMNS == 16``, and ``make synth`` at the default of 32 lanes writes a netlist byte-identical to the frozen one, so the signed layout and the ECO's layout stand as built, and no layout stage ran again.
+Two RTL changes followed the freeze, each with a reason from a failing test or the specification, and neither changes the 32-lane netlist. ``make synth`` at the default of 32 lanes writes a netlist byte-identical to the frozen one, so the signed layout and the ECO's layout stand as built, and no layout stage ran again because of either change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Record
+   * - The 16-lane schedule (merge 294f898). Every change is switched on ``COLUMNS == 16``.
+     - The specification's lane range of 16 to 32, which the frozen RTL built at 32 only
+     - `columns16-1 <columns16-1.rst>`_
+   * - The search-loop assertion in ``dmvr_search`` asks that no reset was sampled at the three edges it looks back over. Assertions are not synthesized.
+     - The bench run ``reset_sweep`` failed on it: a reset of one to three edges that met a round end fired the assertion on correct hardware
+     - `reset-1 <reset-1.rst>`_
