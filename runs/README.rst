@@ -277,7 +277,17 @@ Each run of the flow on the full design has a record in this folder, named after
      - 0 (83 of 414 windows)
      - 8,715 (ECO 8,738)
      - 12,810
+   * - `release-3 <release-3.rst>`_
+     - 8688dc3, release 1.0.1, empty build
+     - Release runs of both layouts PASS with nothing open, 12 bench runs; make signoff from a clean clone PASS with the hand-off and its checks
+     - +81.3 (ECO +78.4)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (83 of 414 windows)
+     - 8,715 (ECO 8,738)
+     - 12,810
 
 Synthesis times paths with ideal clocks, wires by fan-out and no buffers on high-fanout nets, so its slack is a worst case before any repair. It does not time hold.
 
-`mutants-1 <mutants-1.rst>`_ to `mutants-4 <mutants-4.rst>`_, `drc-1 <drc-1.rst>`_ to `drc-5 <drc-5.rst>`_, `equiv-1 <equiv-1.rst>`_, `model-1 <model-1.rst>`_ to `model-4 <model-4.rst>`_, `checks-1 <checks-1.rst>`_ and `checks-2 <checks-2.rst>`_ are not flow runs. The mutants records trace the survivors of the testbench and prove them unobservable, the drc records draw sign-off's drc check on more windows and run the kit's deck on every window, and ``equiv-1`` proves the routed netlist equal to the RTL. Those scripts have since been taken out of the build, because they repeat or sample again checks that sign-off makes; the records stay as history. The model records time the hand-off models against the netlist view at every port, and the checks records close gaps that spoiled inputs showed in the project's own checks, among them a four-state run of the routed netlist. `handoff-1 <handoff-1.rst>`_ times the stand-alone hand-off constraints of each mode alone against the ECO's sign-off.
+`mutants-1 <mutants-1.rst>`_ to `mutants-4 <mutants-4.rst>`_, `drc-1 <drc-1.rst>`_ to `drc-5 <drc-5.rst>`_, `equiv-1 <equiv-1.rst>`_, `model-1 <model-1.rst>`_ to `model-4 <model-4.rst>`_, `checks-1 <checks-1.rst>`_ and `checks-2 <checks-2.rst>`_ are not flow runs. The mutants records trace the survivors of the testbench and prove them unobservable, the drc records draw sign-off's drc check on more windows and run the kit's deck on every window, and ``equiv-1`` proves the routed netlist equal to the RTL. Those scripts have since been taken out of the build, because they repeat or sample again checks that sign-off makes; the records stay as history. The model records time the hand-off models against the netlist view at every port, and the checks records close gaps that spoiled inputs showed in the project's own checks, among them a four-state run of the routed netlist. `handoff-1 <handoff-1.rst>`_ times the stand-alone hand-off constraints of each mode alone against the ECO's sign-off. `reset-1 <reset-1.rst>`_ sweeps short resets through the search with the testbench, which showed the fault in the search-loop assertion and its fix.
